@@ -1,0 +1,186 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it: ordinary operation, limits, errors and
+mode changes, and the budgets. A second review of the plan added R13 to R18.
+Every finding below had a failing case on the plan as first written. The
+table gives the fix now in the specification and the test or run that covers
+it. Bench runs are named by their ``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - An accept that moves nothing (window base 64, mask 0x0F, destination
+       base 64, or mask 0) writes no descriptor, so no move retires and its
+       rejected slots are never freed. Four such accepts use up the 256
+       slots.
+     - Every accept ends with an end-of-path entry in the descriptor queue,
+       and its free report is sent when that entry retires.
+     - bench ``accepts``: masks 0x0F, 0x1 and 0 give free reports of 60, 63
+       and 64 slots and the free count
+   * - R2
+     - serious
+     - Destinations of moves still in the queue escape the hazard check. With
+       one 16-slot path pending and a second queued, a read of the second
+       path's destination returns the old content.
+     - A 256-bit destination-pending map, set at decode and cleared when the
+       move enters the table, read by the hazard stage beside the table
+       compare. An accept in decode holds reads of its destination window.
+     - bench ``hazards``: reads of every destination of a queued path from
+       one cycle after its accept; Murphi pipeline model
+   * - R3
+     - serious
+     - Attention reads overtake fills. A fill of slot 9 beat 0 waits behind
+       move writes into bank 1, and a read of that beat returns the old beat.
+     - Pending fill entries of every fill beat accepted and not yet written;
+       the hazard stage holds a read that matches one.
+     - bench ``hazards``: fill then read of the same beat, with and without a
+       path moving into that bank
+   * - R4
+     - serious
+     - Compaction in place (window base 0, positions 1 to 16 accepted) chains
+       all 16 moves under a slot-level hold, about 170 cycles against 32.
+     - Per-beat ordering (rule 2) with cancel of the successor's write when
+       the older beat is refused (rule 3).
+     - bench ``refusals``: shifts of 1 to 4 slots checking every
+       destination; Murphi pipeline model with refusals
+   * - R5
+     - serious
+     - The move path as first listed gives L = 6, so arriving writes and new
+       reads share a parity and collide in one sub-bank.
+     - The move path is stated edge by edge with L = 5; a later retiming
+       stage goes on every pair and keeps L odd.
+     - assertion in ``kvc_bank`` that a read and a write never meet in one
+       sub-bank; bench ``workload``
+   * - R6
+     - serious
+     - Upward overlap (base 0, destination base 8, mask 0xFFFF) writes slot 8
+       before move 8 reads it. A younger path moving 40 to 60 can copy slot
+       40 before an older path's refused beats write it.
+     - Offsets 1 to 63 are refused with an error report. Rule 1 makes a move
+       whose source or destination is an older move's destination wait for
+       its retirement.
+     - reference model tests and bench ``accepts`` at offsets 0, 8, 63, 64
+       and 248 with wrapped windows, and the chained pair of paths
+   * - R7
+     - serious
+     - The age limit cannot be added in the bank alone, because refused beats
+       come back only when the top re-issues them and the command carries no
+       age.
+     - The top re-issues a refused beat at edge 4, ahead of new beats, and the
+       command carries the beat's age (saturating at 15) from the start.
+     - bench ``refusals``: lane 1 reads bank 1 in every cycle while a path
+       moves through it (figure ``starved_path_cycles``)
+   * - R8
+     - serious
+     - A reset of the engine alone breaks the fill credits and the packet
+       framing.
+     - ``fill_credit_reset`` during reset and four credits after release;
+       first-word flags on both packet channels.
+     - bench ``reset``: reset at each cycle of an accept and of a fill burst,
+       then a fill and an accept in the first cycle after release
+   * - R9
+     - moderate
+     - An oldest-first matching finishes a path whose source banks each send
+       one move to each destination bank in 40 cycles, not 32.
+     - The generator first looks for a complete permutation of the four
+       banks, preferring pairs with the most beats left.
+     - bench ``workload``: ``path16_cycles`` on that pattern
+   * - R10
+     - moderate
+     - ``fakeram_256x128`` has all its signal pins on one 84 um edge. Four
+       macros in a row cannot all face the logic, and there is no room for
+       their input hold buffers.
+     - Two facing pairs at the back of the partition, one per sub-bank,
+       sharing a pin channel.
+     - CI floorplan check of macro orientation and keep-outs; congestion at
+       the first partition placement
+   * - R11
+     - moderate
+     - A count of the planned logic gives about 20,000 to 23,000 cells in the
+       top and about 10,500 in a bank, against 17,000 and 21,000.
+     - Cells are counted unit by unit at the first synthesis; the estimate is
+       corrected in the specification, never met by padding or cutting.
+     - cell count per level and unit in the specification's size section
+   * - R12
+     - moderate
+     - A 2-entry return slice with a registered ready in the bank closes a
+       3-cycle loop, so a streamed lane carries two beats in three cycles.
+     - Three-entry return slices, fed against credits by the bank's skid
+       buffer.
+     - bench ``stream``: 16 back-to-back reads on each lane, latency of every
+       beat
+   * - R13
+     - serious
+     - In-place shift by one: moves A (1 to 0), B (2 to 1) and C (3 to 2).
+       A is refused, so B's write is cancelled and both are issued again. No
+       rule cancels C, which writes slot 2. B's second read is then refused
+       and B reads slot 2 after C has overwritten it, so slot 2's row is
+       lost.
+     - Rule 3: a refused or cancelled beat cancels the in-flight beat of its
+       direct successor. Rule 2 issues a successor's beat only in a cycle
+       after its predecessor's, so at most the direct successor is in flight
+       when a refusal arrives.
+     - bench ``refusals``: in-place shift by one with reads on every lane in
+       every cycle; Murphi pipeline model
+   * - R14
+     - serious
+     - A fill beat waiting in a bank's fill buffer behind move writes is
+       written after an accept's move has read the slot (stale data moved),
+       or after a move into that slot (moved row destroyed).
+     - The remap waits until every fill beat accepted before the accept's
+       last word has been written. A fill of a beat that is a pending move
+       destination waits for the move.
+     - bench ``hazards``: fills just before an accept under continuous move
+       writes into the bank
+   * - R15
+     - serious
+     - The accept message does not say which window positions belong to the
+       accepting sequence, so an accept can free live slots of another
+       sequence in its window.
+     - The accept carries a 64-bit draft mask. Only draft positions that are
+       not destinations are freed, and an accept bit outside the draft mask
+       is refused with an error report.
+     - reference model tests and bench ``accepts``: two sequences in one
+       window
+   * - R16
+     - moderate
+     - A read that has passed the hazard stage waits in a bank whose return
+       path is stalled, and a later accept's move overwrites its beat first.
+     - A read leaves the hazard stage only with a reserved skid entry, so it
+       reads the SRAM within a bounded number of cycles. The interface
+       specification states which content a read may return when it meets a
+       move.
+     - bench ``hazards``: a stalled lane during an accept into the read's
+       slot
+   * - R17
+     - serious
+     - Two accepts that move into the same slot set its destination-pending
+       bit twice, and the first retirement clears it while the second move is
+       still queued, so a read returns the first accept's row.
+     - The remap waits while any of its moved destinations is marked in the
+       map, and marks only destinations that really move.
+     - bench ``hazards``: accept 1 with mask bits 1 to 40 and accept 2 with
+       bits 1 to 39 on the same window, then a read of slot 38
+   * - R18
+     - moderate
+     - With two fill buffer entries per bank and a four-cycle credit loop,
+       fills of one slot run at half a beat per cycle.
+     - Four fill buffer entries and four credits per bank.
+     - bench ``workload``: figure ``fill_cycles_per_beat`` for sustained
+       fills into one bank
+
+Checked and found sound: the partition pin count against the front edge, the
+longest crossings (about 500 um, 570 ps), the one-cycle hazard compare, the
+SRAM read with the derate for a typical-only view, the north channel track
+count, the read path length and the IR split, which rests on an estimate of
+logic power.

@@ -1,0 +1,263 @@
+KV-cache compaction engine
+==========================
+
+The engine sits beside one attention core and holds 256 KV slots. A slot is
+one token's FP8 K and V rows for one head of dimension 128, stored as eight
+256-bit beats. After speculative-decoding verification an accept message
+names the accepted path. The engine moves those rows into contiguous
+destination slots, frees the rejected and vacated slots and reports the
+frees. Attention reads, KV fills and moves share four banks of SRAM.
+
+The design runs in one clock domain at 1.0 GHz and is built as a top level,
+``kvc_top``, with four instances (``u_bank0`` to ``u_bank3``) of one hardened
+partition, ``kvc_bank``. The ports, packets, registers and the outcome of
+requests that meet are given in the interface specification (Interface of
+kvc_top).
+
+Levels and sizes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - planned cells
+     - macros
+   * - top
+     - ``kvc_top``
+     - 1
+     - 17,000
+     - ``fakeram7_256x32`` (slot map), ``fakeregfile_128x64`` (descriptor
+       queue)
+   * - partition
+     - ``kvc_bank``
+     - 4
+     - 21,000 each
+     - four ``fakeram_256x128``
+
+The return skid depth of a bank, ``SKID_DEPTH``, is the sizing parameter
+(4 to 12). Cell counts per level and unit at the first synthesis, and the
+value chosen, are recorded in the section on size below.
+
+Slot addressing
+---------------
+
+Slot ``s`` lives in bank ``s[1:0]`` at local slot ``s[7:2]``. Beat ``k`` of a
+local slot is stored in sub-bank ``k[0]`` at row ``{s[7:2], k[2:1]}``. A
+sub-bank is 256 rows of 256 bits, built from two ``fakeram_256x128`` macros
+that share address and control. A sub-bank is single-ported, so a bank does
+at most one read and one write in a cycle, to different sub-banks.
+
+Every 256-bit bus carries even byte parity. Parity is checked where a bus
+enters a bank (the write bus) and generated where read data leaves the SRAM,
+because the macros hold no parity bits. A parity error is reported; the beat
+is still written as received.
+
+Top units
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - unit
+     - function
+   * - packet decoder
+     - frames ``pkt_in``, checks accepts, serves allocation, configuration
+       and slot reads
+   * - accept remap
+     - ranks the accepted positions, writes one descriptor per moved slot and
+       one end-of-path entry into the descriptor queue, sets the
+       destination-pending map
+   * - descriptor queue
+     - 128 x 64 one-read one-write register file
+   * - move generator
+     - loads descriptors into a 24-entry table, schedules beats, handles
+       refusals and cancels, retires moves and paths
+   * - hazard stage
+     - compares each lane's request with the table, the destination-pending
+       map, the pending fills and the accept in decode
+   * - crossbar
+     - 4 x 4 for 256-bit beats with parity, with fill injection into each
+       bank's write bus
+   * - fill input
+     - credited fill port, 4-entry fill queue, per-bank fill credits, pending
+       fill entries
+   * - free bitmap
+     - 256 bits, allocation by find-first-free, path records and free reports
+   * - slot map
+     - 256 x 32 SRAM with owner, depth, state and position of every slot
+   * - report encoder
+     - arbitrates and frames ``pkt_out``
+   * - attention lanes
+     - request slices at the west edge and 3-entry return slices
+   * - reset and clock
+     - reset synchronizer, reset pipeline, clock-gate and synchronizer
+       wrappers
+
+Accept and move flow
+--------------------
+
+The decoder checks an accept as the interface specification describes and
+passes it to the remap. The remap waits until every fill beat accepted before
+the accept's last word has been written (each pending fill entry carries an
+"older" flag that the accept sets), and until no destination that really
+moves is marked in the destination-pending map. It then sets the map bit of
+each destination that really moves, marks all destinations allocated, writes
+their slot map entries, stores the path record (sequence, base, freed mask)
+and writes the descriptors in rank order, one per cycle, followed by an
+end-of-path entry.
+
+While an accept is between its first word and the setting of its map bits,
+the hazard stage holds every read whose slot lies in the 64 slots from
+``base_dst``, so that a read that follows the accept cannot pass before the
+map shows its destinations.
+
+Descriptor format (64 bits): bit 63 end of path, bits 62:60 path tag, bits
+15:8 source slot, bits 7:0 destination slot; other bits zero. An end-of-path
+entry carries only its tag.
+
+Move table
+~~~~~~~~~~
+
+The move generator keeps up to 24 entries in age order, as a ring whose head
+is the oldest entry. A descriptor is loaded at the tail when the ring has
+room. When a move is loaded, its destination's map bit is cleared in the same
+cycle, so the hazard stage sees either the map bit or the table entry. An
+entry keeps for each beat whether it is waiting, in flight or written, and
+retires when all eight beats are written. An end-of-path entry retires when
+it is the oldest entry, and its path's free report is then sent.
+
+Ordering rules. For an entry Y and every older unretired entry X:
+
+1. If Y's source or destination is X's destination, Y waits until X
+   retires.
+2. If Y's destination is X's source, Y issues beat ``k`` only in a cycle after
+   X has issued beat ``k``. Issue in the same cycle is not used, because it
+   would make the eligibility of one bank pair depend on the matching of
+   another in the same cycle.
+3. If X's beat ``k`` is refused or cancelled, Y's beat ``k`` in flight is
+   cancelled when Y's destination is X's source. Rule 2 keeps Y's beat at
+   least two cycles behind X's, so when X's refusal arrives only that direct
+   successor can hold beat ``k`` in flight, and the cancel of a whole chain
+   follows from it one link at a time.
+
+Scheduling. Beats issued in one cycle all have the parity of that cycle
+(beat ``k`` is issued only in cycles ``c`` with ``c[0] = k[0]``), and each
+entry issues its even beats in order and its odd beats in order. In each cycle
+the generator chooses at most one beat for each source bank and one for each
+destination bank. It first looks for a complete permutation of the four banks
+among the bank pairs that have an eligible beat (24 candidates), preferring
+the one with the most beats left, and otherwise takes a maximal matching.
+Among entries of one bank pair the oldest eligible one issues.
+
+A refused beat is issued again at edge 4 of its first issue, ahead of new
+beats and on the same parity. The beat command carries the beat's age, the
+cycles since its first issue, saturating at 15.
+
+Move path edges, counted from the edge at which a beat command leaves the
+generator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - 0
+     - beat command register in the top
+   * - 1
+     - bank command register
+   * - 2
+     - macro samples the read; arbiter decision registered (refusal flag)
+   * - 3
+     - read data register; refusal reaches the top
+   * - 4
+     - bank move output register; earliest re-issue of a refused beat
+   * - 5
+     - crossbar input register; a cancelled beat is dropped here
+   * - 6
+     - bank write register
+   * - 7
+     - macro samples the write; the top marks the beat written
+
+The read-to-write latency L is 5, odd and equal for every pair of banks, so
+a move write never meets a move read in one sub-bank. A retiming stage added
+later goes on every pair and keeps L odd.
+
+Throughput is four beats in a cycle at peak. A 16-slot path whose sources sit
+four to a bank and whose destinations are contiguous moves in 32 cycles of
+bank time, and back-to-back paths overlap in the table, so the steady-state
+interval between their free reports (``path16_cycles``) is at most 32 cycles
+with no other traffic.
+
+Hazard stage
+------------
+
+Each lane has one hazard stage register between its request slice and its
+bank. In one cycle it compares the lane's request with:
+
+* every table entry whose destination is in the lane's bank, holding a
+  request whose beat is not yet written;
+* the destination-pending map, holding a request whose slot is marked;
+* the pending fill entries of its bank, holding a request that matches one;
+* the accept in decode, holding a request in its destination window.
+
+A request also waits for a skid credit of its bank (``SKID_DEPTH`` after
+reset), so that it leaves with a reserved skid entry.
+
+Bank partition
+--------------
+
+A bank holds its four macros, the arbiter, the read and write pipelines, the
+request buffer, the return skid buffer, the fill buffer and the parity logic.
+Every signal crossing the partition boundary is registered inside the
+partition.
+
+Arbiter. In each cycle the bank grants at most one read and one write, to
+different sub-banks:
+
+* a move write in the write register is always granted;
+* the attention request at the head of the request buffer is granted the
+  read unless the move write uses its sub-bank, in which case it waits a
+  cycle (the next move write has the other parity);
+* a move read is granted when no attention read is granted, and is otherwise
+  refused;
+* the fill buffer's head is written in a cycle with no move write and no read
+  of its sub-bank.
+
+The arbiter is one module, and the beat's age arrives with the command, so
+an age limit can be added to it without new pins.
+
+The request buffer holds ``SKID_DEPTH`` requests, so it never overflows. The
+skid buffer holds ``SKID_DEPTH`` beats and sends to the lane's return slice
+against three credits. A skid credit goes back to the top when a beat leaves
+the skid buffer. The fill buffer holds ``FILL_DEPTH`` = 4 beats, which covers
+the four-cycle credit loop (beat leaves the top, bank write register, macro
+write and credit register, credit in the top), so one bank takes a fill beat
+in every cycle. A fill credit goes back when a fill beat is written.
+
+Latency
+-------
+
+The attention read path is: request slice at the west edge, hazard stage,
+bank request register, arbiter and SRAM address, SRAM read register, parity
+and skid output register, return slice at the west edge. The data transfer
+follows the request transfer by 8 cycles without contention, within the
+specification's bound of 10.
+
+Clocking and reset
+------------------
+
+There is one clock, ``clk``, at 1.0 GHz in mode ``func`` and 100 MHz in mode
+``shift``. Clock gates (``ICGx*`` behind the wrapper ``kvc_clock_gate``, test
+enable from ``scan_en``) gate the wide registers. Flip-flops use synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous reset. The raw
+``rst_n`` goes only to a two-stage synchronizer (``kvc_reset_sync``) whose
+flops clear asynchronously; its output is pipelined to the top's units and to
+each partition, where it is registered again at the boundary.
+
+Each partition has one clock pin on its front edge. The top's tree starts at
+the inner corner, reaches the four partition clock pins with equal arrival,
+and gives the top's registers the partitions' internal insertion delay.
