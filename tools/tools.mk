@@ -1,0 +1,24 @@
+TOOLS_DIR := $(patsubst %/,%,$(dir $(lastword $(MAKEFILE_LIST))))
+
+# synthesis
+SYNTH ?= gatesyn
+SYNTH_SCRIPT = $(TOOLS_DIR)/synth.tcl
+SYNTH_THREADS ?= 4
+SYNTH_RUN = $(SYNTH) $(SYNTH_SCRIPT) -threads $(SYNTH_THREADS)
+SYNTH_REF = $(SYNTH) ref
+
+# place and route, also as the flow's OpenROAD
+PNR ?= /usr/local/bin/laypnr
+PNR_THREADS ?= 4
+PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
+PNR_FLOW_VARS = OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS)
+
+# simulation
+SIM ?= poppy
+SIM_RUN = $(SIM) sim
+
+# equivalence
+EQCHECK ?= eqcheck
+EQCHECK_RUN = $(EQCHECK) --config
+EQCHECK_JOB = $(TOOLS_DIR)/eqcheck/kvc_bank.yaml
+EQCHECK_PREPARE = $(TOOLS_DIR)/eqcheck/prepare.sh
