@@ -1,0 +1,84 @@
+{
+  "top": "kvc_bank",
+  "files": [
+    "rtl/kvc_pkg.sv",
+    "rtl/kvc_clock_gate.sv",
+    "rtl/kvc_bank_arbiter.sv",
+    "rtl/kvc_bank_fill_buffer.sv",
+    "rtl/kvc_bank_parity_gen.sv",
+    "rtl/kvc_bank_parity_check.sv",
+    "rtl/kvc_bank_req_buffer.sv",
+    "rtl/kvc_bank_skid.sv",
+    "rtl/kvc_sram_256x256.sv",
+    "rtl/kvc_bank.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "kvc_tb",
+    "files": [
+      "rtl/kvc_accept_remap.sv",
+      "rtl/kvc_att_req_slice.sv",
+      "rtl/kvc_att_rsp_slice.sv",
+      "rtl/kvc_config.sv",
+      "rtl/kvc_crossbar.sv",
+      "rtl/kvc_desc_queue.sv",
+      "rtl/kvc_dest_map.sv",
+      "rtl/kvc_fill_input.sv",
+      "rtl/kvc_free_map.sv",
+      "rtl/kvc_hazard.sv",
+      "rtl/kvc_move_gen.sv",
+      "rtl/kvc_move_inflight.sv",
+      "rtl/kvc_move_match.sv",
+      "rtl/kvc_move_sched.sv",
+      "rtl/kvc_move_table.sv",
+      "rtl/kvc_pkt_decoder.sv",
+      "rtl/kvc_regfile_128x64.sv",
+      "rtl/kvc_report.sv",
+      "rtl/kvc_reset_pipe.sv",
+      "rtl/kvc_reset_sync.sv",
+      "rtl/kvc_slot_map.sv",
+      "rtl/kvc_sram_256x32.sv",
+      "rtl/kvc_top.sv",
+      "tb/kvc_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "instance": "dut.u_bank0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/kvc_model.py",
+  "macros": [
+    "fakeram_256x128"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/kvc_bank/config.mk",
+    "sdc": [
+      "constraints/kvc_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
