@@ -1,9 +1,9 @@
 package kvc_pkg;
 
   // sizing
-  localparam int SKID_DEPTH = 8;
+  localparam int SKID_DEPTH = 12;
   localparam int FILL_DEPTH = 4;
-  localparam int RSP_SLICE_DEPTH = 3;
+  localparam int RSP_SLICE_DEPTH = 4;
   localparam int FILL_QUEUE_DEPTH = 4;
   localparam int MOVE_TABLE_DEPTH = 24;
   localparam int DESC_QUEUE_DEPTH = 128;
