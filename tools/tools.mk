@@ -18,7 +18,7 @@ SIM ?= poppy
 SIM_RUN = $(SIM) sim
 
 # equivalence
-EQCHECK ?= eqcheck
-EQCHECK_RUN = $(EQCHECK) --config
-EQCHECK_JOB = $(TOOLS_DIR)/eqcheck/kvc_bank.yaml
-EQCHECK_PREPARE = $(TOOLS_DIR)/eqcheck/prepare.sh
+EQUIV ?= eqcheck
+EQUIV_RUN = $(EQUIV) --config
+EQUIV_JOB = $(TOOLS_DIR)/eqcheck/kvc_bank.yaml
+EQUIV_PREPARE = $(TOOLS_DIR)/eqcheck/prepare.sh
