@@ -1,0 +1,46 @@
+create_clock -name clk -period 1000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the two top macros have a typical view only
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_256x32]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# port environment
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 4 [all_outputs]
+
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+
+# attention lanes
+set_input_delay {*}$outside -max 350 [get_ports -filter "direction == input" att_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" att_*]
+set_output_delay {*}$outside -max 350 [get_ports -filter "direction == output" att_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" att_*]
+
+# kv fill
+set_input_delay {*}$outside -max 450 [get_ports -filter "direction == input" fill_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" fill_*]
+set_output_delay {*}$outside -max 450 [get_ports -filter "direction == output" fill_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" fill_*]
+
+# packets
+set_input_delay {*}$outside -max 500 [get_ports -filter "direction == input" pkt_*]
+set_input_delay {*}$outside -min 0 [get_ports -filter "direction == input" pkt_*]
+set_output_delay {*}$outside -max 500 [get_ports -filter "direction == output" pkt_*]
+set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" pkt_*]
+
+# reset and scan
+set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en scan_in*}]
+set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+set_output_delay {*}$outside -max 500 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

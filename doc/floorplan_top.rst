@@ -1,0 +1,315 @@
+Floorplan and clocking of kvc_top
+=================================
+
+The top level is L-shaped, its bounding box less the north-east quarter,
+which holds the core's NoC router. OpenROAD takes a rectangular die, so the die is
+the bounding box and the notch carries a placement blockage and a routing
+blockage on every layer, with no rows and no supply wires. The three
+quadrants that remain are the elbow (south-west), the north arm (north-west)
+and the east arm (south-east). Each arm holds two copies of the hardened
+partition ``kvc_bank``, stacked, with their signal pins (the front) facing
+the top's logic.
+
+.. list-table:: Regions
+   :header-rows: 1
+   :widths: 18 82
+
+   * - region
+     - contents
+   * - north arm
+     - ``u_bank0`` (FN) at the tip and ``u_bank1`` (S) below it, fronts facing
+       east onto the north arm channel, which runs along the notch edge and
+       opens south into the elbow at the inner corner
+   * - east arm
+     - ``u_bank2`` (N) above ``u_bank3`` (FS), fronts facing west onto the
+       elbow, and a pin strip between ``u_bank2`` and the notch edge
+   * - elbow
+     - move generator, hazard stages, crossbar and the two top macros near the
+       inner corner and the east arm fronts, attention lanes towards the west
+       edge, fill logic towards the south edge
+   * - notch
+     - blockages only
+
+Outline
+-------
+
+The quadrant sizes follow from the arms. With the partition outline
+:math:`W_b \times H_b`, the channel between stacked partitions :math:`c`, the
+north arm channel :math:`n` and the east arm pin strip :math:`s`:
+
+.. math::
+
+   X_i &= W_b + n, \qquad W = X_i + W_b \\
+   H_n &= 2 H_b + c, \qquad Y_i = 2 H_b + c + s, \qquad H = Y_i + H_n
+
+where :math:`(X_i, Y_i)` is the inner corner, the lower left corner of the
+notch. The partitions sit flush with the die edges and with the quadrant
+boundaries, so nothing else enters the sums. The flow takes
+:math:`W_b \times H_b` from the partition's abstract and derives the outline
+from it, so the numbers below follow the partition. Until the partition has
+written an abstract, a stand-in of the planned 150.12 x 116.10 um outline
+takes its place, which gives a box of 350.19 x 496.80 um.
+
+.. list-table:: Sizes (um)
+   :header-rows: 1
+   :widths: 46 18 36
+
+   * - quantity
+     - value
+     - origin
+   * - partition outline :math:`W_b \times H_b`
+     - 146.88 x 112.32
+     - the partition's abstract
+   * - channel between stacked partitions :math:`c`
+     - 10.80
+     - at most 12 um
+   * - north arm channel :math:`n`
+     - 49.95
+     - global-route congestion of the partition buses
+   * - east arm pin strip :math:`s`
+     - 10.80
+     - room for ``pkt_out`` and its routes into the elbow
+   * - inner corner :math:`(X_i, Y_i)`
+     - (196.83, 246.24)
+     -
+   * - bounding box :math:`W \times H`
+     - 343.71 x 481.68
+     -
+   * - elbow
+     - 196.83 x 246.24
+     -
+   * - north arm
+     - 196.83 x 235.44
+     -
+   * - east arm
+     - 146.88 x 246.24
+     -
+   * - notch
+     - 146.88 x 235.44
+     -
+
+The L covers 130,977 um², of which the partitions take 65,990 um² and the
+top's rows about 64,000 um². The top's cells fill about 16% of its rows, so
+the elbow is sized by the arms and not by the logic.
+
+The y-mirrored partitions (``u_bank1`` in S, ``u_bank3`` in FS) are placed
+on track, which moves them by up to 0.19 um. The channels between stacked
+partitions then measure 10.54 um in the north arm and 10.73 um in the east
+arm. A mirrored copy can be on track only if the partition's M4 and M6 pins
+share one track offset, so both levels must lay their M6 tracks at an offset
+of 0.012 um, the same as M4, in place of the platform's 0.016 um.
+
+The north arm channel started at the planned 50 um and was held there. At
+the middle of ``u_bank1`` its buses use 48% of the channel's M3 tracks, 40%
+of M5 and 46% of M7 at the global route estimate. Top logic is kept out of
+the channel by a soft placement blockage, which also covers 10.8 um of the
+elbow below its mouth. Without it the packet logic, which its pins pull
+north, filled the channel's mouth and overflowed there. Buffers may still be
+placed in the channel. The only overflows left lie at the mouth, in the
+first gcells beside the corner of ``u_bank1``, where the partition's lowest
+pins and the channel's buses turn into the elbow: from none to four gcells,
+each one to three tracks over, depending on the placement. A channel of
+55 um did not remove them and crowded the elbow more.
+
+Partitions and macros
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 14 26 26
+
+   * - instance
+     - orientation
+     - lower left (um)
+     - front
+   * - ``u_bank0``
+     - FN
+     - (0, 369.22)
+     - east, onto the channel
+   * - ``u_bank1``
+     - S
+     - (0, 246.36)
+     - east, onto the channel
+   * - ``u_bank2``
+     - N
+     - (196.83, 123.07)
+     - west, onto the elbow
+   * - ``u_bank3``
+     - FS
+     - (196.83, 0.02)
+     - west, onto the elbow
+   * - slot map (``fakeram7_256x32``)
+     - N
+     - (160.81, 164.16)
+     - pins west
+   * - descriptor queue (``fakeregfile_128x64``)
+     - N
+     - (130.84, 172.56)
+     - pins west
+
+The two top macros stand side by side under the inner corner. Their tops
+lie 40 um below ``u_bank1``, which leaves a corridor for the buses of lanes
+0 and 1 that turn west out of the channel (about 600 nets), and 22 um lie
+between the descriptor queue and the slot map's pins. With 20 um and 16 um
+the macros' surroundings held most of the elbow's overflow (up to 600
+gcells, against under 100). Stacked in one column, they closed about 80 um
+of the elbow's east-west routes on M1 to M4. Every macro and partition has a
+row halo of 2.16 um.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 30 12 30
+
+   * - ports
+     - edge
+     - layer
+     - stretch (um)
+   * - ``att_*``
+     - west edge of the elbow
+     - M4
+     - y 4 to :math:`Y_i - 4`, lane 0 to the north, lane 3 to the south
+   * - ``fill_*``
+     - south edge of the elbow
+     - M5
+     - x 4 to :math:`X_i - 32`
+   * - ``scan_*``
+     - south edge of the elbow
+     - M5
+     - x :math:`X_i - 28` to :math:`X_i - 4`
+   * - ``clk``, ``rst_n``
+     - notch edge of the north arm, at the inner corner
+     - M4
+     - y :math:`Y_i + 1.5` and :math:`Y_i + 2.5`
+   * - ``pkt_in_*``
+     - notch edge of the north arm
+     - M4
+     - y :math:`Y_i + 6` to :math:`Y_i + 40`
+   * - ``pkt_out_*``
+     - notch edge of the east arm
+     - M5
+     - x :math:`X_i + 2` to :math:`X_i + 22`
+
+Pins on a notch edge keep 0.096 um from the notch blockage.
+
+Power grid
+----------
+
+The top is fed at bumps on M9: a 50 um grid for each supply, VDD at
+(12.5 + 50i, 12.5 + 50j) um and VSS offset by 25 um in x and y, leaving out
+those in the notch (55 bumps per supply). M8 and M9 carry only the supplies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 22 48
+
+   * - layer
+     - width (um)
+     - pitch per supply (um)
+     - extent
+   * - M1, M2
+     - 0.018
+     - 0.54
+     - rails in the top's rows
+   * - M5
+     - 0.12
+     - 2.16
+     - straps in the top's cell areas
+   * - M8
+     - 1.6
+     - 10, VDD centred on y = 2.5 + 10k
+     - whole outline, notch excepted
+   * - M9
+     - 4.0
+     - 10, VDD centred on x = 2.5 + 10k
+     - whole outline, notch excepted
+
+VSS straps lie 5 um from the VDD straps on both mesh layers, so every bump
+lands on a strap of its own supply. M5 reaches the mesh through a stack at
+each crossing with an M8 strap of its supply. The partitions' M6 supply pins
+and the top macros' M4 pins reach it through stacks too: the partitions by
+stacks from M6 to M9, four cuts wide so that each closes little of M7 over
+the partition, and the macros through the M5 straps. Vias from M5 up use a
+cut pitch of 0.114 um.
+
+The top draws no M6 straps. With M6 in the grid, pdngen builds no stack from
+M5 to M8, and joining M6 to M8 instead lays an M7 bar under every M8 strap.
+
+Static drop is shared as 2% for the top and 1% inside a partition. At
+placement, with an input activity of 0.2 (about 100 mW in the top at the
+typical corner, no partition power), the estimate is 1.8% to 2.5% of the
+supply, depending on the placement, the worst where the logic is densest
+and farthest from a bump. With the mesh given no resistance the worst drop
+falls to 1.4%, and with the rails or M5 given none it falls to 1.2%, so the
+drop is spread over the levels and no single strap width sets it. The check
+against the limit waits for the workload's activity. If the limit is missed
+then, the cures are a denser bump grid or a lower placement density.
+
+Clocking
+--------
+
+``clk`` enters at the inner corner. Each partition has one clock pin, at the
+middle of its front edge, and the top's tree starts at the corner and reaches
+the four partition pins with equal arrival. From the corner these pins lie
+about 67 um (``u_bank2``), 106 um (``u_bank1``), 190 um (``u_bank3``) and
+229 um (``u_bank0``) away, so the trunk is balanced by its wire and buffers
+and not by its shape.
+
+The top's registers get a latency equal to the partitions' internal
+insertion delay, taken from the partitions' timing views, so that a register
+in the top and a register behind a partition pin are clocked at the same
+time. The tree is built at the clock tree stage with the slot map and the
+descriptor queue hung on the register tree, not on the trunk. Port budgets
+then count from the registers' mean clock arrival, and the constraints are
+read again before timing repair.
+
+Scan
+----
+
+There are 20 chains. Chains 4b to 4b + 3 run inside ``u_bank<b>`` and are
+wired to their ports in the RTL. Chains 16 to 19 hold the top's own
+flip-flops. Each DFFHQN becomes the SDFH of its drive and flavour after the
+floorplan, and the chains are stitched by location after global placement:
+the flip-flops are sorted into 40 strips by x, each chain takes ten of them
+and runs north and back south, so that it starts and ends at its ports on
+the south edge. The two flip-flops of the reset synchronizer have an
+asynchronous clear and no scan twin, and stay out of the chains.
+
+Placement results
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - top cells, synthesis
+     - 55,366, of which 13,257 registers
+   * - top cells, placed
+     - 70,672, of which 13,255 scan flip-flops and 25 clock gates (SLVT 5.5%)
+   * - setup, func, SS, after placement
+     - -175.9 ps worst, -13,279 ps total
+   * - setup, func, SS, after timing repair at placement
+     - -86.5 ps worst, -382 ps total, in eight scan ports of ``u_bank0``;
+       +18.4 ps worst elsewhere
+   * - hold, ideal clocks
+     - +16.2 ps worst
+   * - global route overflow
+     - 93 gcells over capacity, 4 of them at the mouth of the north arm
+       channel; tightest area at 100% of what detailed routing can fill
+   * - static drop, estimate
+     - 2.0% VDD, 2.3% VSS
+
+Timing counts 5% derates on cells and nets, 10% on the top macros, 30 ps of
+setup uncertainty and ideal clocks, with the partitions' own timing views.
+The paths that miss are the scan ports of ``u_bank0`` at the north tip:
+``u_bank0`` to ``scan_out[0..3]`` and ``scan_in[0..3]`` to ``u_bank0``, which
+run about 450 um to the south edge within their 500 ps port budget. Their
+launch from the partition includes its internal clock insertion (the
+partition's clock to ``scan_out`` is about 200 to 220 ps), which the top's
+registers will share once the tree gives them that latency, since port
+budgets count from the registers' mean arrival. The worst path between
+registers before repair, in the move scheduler, misses by 4 ps.

@@ -1,0 +1,41 @@
+top_root := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+TOP_BANK_VIEWS ?= $(top_root)/build/top_flow/placeholder
+
+export DESIGN_NAME = kvc_top
+export DESIGN_NICKNAME = kvc_top
+export PLATFORM = asap7
+export CORNER = WC
+export ASAP7_USE_VT = RVT LVT SLVT
+export NUM_CORES = 4
+
+# synthesis, with the partition as a black box
+export SYNTH_NETLIST_FILES = $(top_root)/build/top_flow/synth/kvc_top.v
+export SDC_FILE = $(top_root)/constraints/kvc_top.func.sdc
+export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/kvc_bank.lef \
+	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
+	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS = $(TOP_BANK_VIEWS)/kvc_bank_ss.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+
+# floorplan: the die is the bounding box of the L, and the notch lies north-east of the inner corner
+include $(top_root)/flow/kvc_top/outline.mk
+export DIE_AREA = $(TOP_DIE)
+export CORE_AREA = $(TOP_DIE)
+export TOP_INNER_CORNER
+export TOP_ARM_CHANNEL
+export FOOTPRINT_TCL = $(top_root)/flow/scripts/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(top_root)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(top_root)/flow/scripts/top_macros.tcl
+export MACRO_ROWS_HALO_X = 2.16
+export MACRO_ROWS_HALO_Y = 2.16
+export PDN_TCL = $(top_root)/flow/scripts/top_pdn.tcl
+
+# placement: the arms size the elbow, so the logic is spread out to lower the supply drop;
+# the top's scan chains are stitched by location after global placement
+export PLACE_DENSITY = 0.45
+export POST_GLOBAL_PLACE_TCL = $(top_root)/flow/scripts/top_scan_stitch.tcl
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7

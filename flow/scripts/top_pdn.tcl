@@ -1,0 +1,32 @@
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# rails and M5 straps in the top's cell areas
+define_pdn_grid -name top -voltage_domains CORE
+add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
+
+# mesh over the outline: each supply every 10 um, VDD centred on 2.5 um and VSS on 7.5 um, so that
+# the bumps of each supply (a 50 um grid, VSS offset by 25 um) land on its own M9 straps
+add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
+add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 0.5
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# M5 reaches the mesh through a stack at each crossing with M8. The top draws no M6 straps: with M6
+# in the grid pdngen builds none of these stacks, and joining M6 to M8 lays M7 bars along every strap.
+add_pdn_connect -grid top -layers {M5 M8} -cut_pitch 0.114
+
+# partitions: their M6 supply pins straight up to the mesh; the stacks are kept narrow, since each
+# closes M7 over the partition for its width
+define_pdn_grid -name bank -macro -cells kvc_bank -voltage_domains CORE -halo {1.0 1.0 1.0 1.0}
+add_pdn_connect -grid bank -layers {M6 M9} -cut_pitch 0.114 -max_columns 4
+
+# top macros: their M4 supply pins to the top's M5 straps
+define_pdn_grid -name memory -macro -cells {fakeram7_256x32 fakeregfile_128x64} -voltage_domains CORE -halo {2.0 2.0 2.0 2.0}
+add_pdn_connect -grid memory -layers {M4 M5}

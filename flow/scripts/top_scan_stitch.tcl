@@ -1,0 +1,131 @@
+set block [ord::get_db_block]
+set chains {16 17 18 19}
+set strips_per_chain 10
+
+# the top's own scan flops; the partitions carry chains 0 to 15
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lassign [$inst getLocation] x y
+    lappend flops [list $inst $x $y]
+  }
+}
+if {[llength $flops] < [llength $chains]} {
+  utl::error FLW 20 "no scan flip-flops to stitch"
+}
+
+proc port_buffer {block name location} {
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  $buffer setLocation {*}$location
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+# chain head: the net behind the input port's buffer, or a new buffer where the port drives nothing yet
+proc chain_head {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$buffer getMaster] getName]]} {
+      return [[$buffer findITerm Y] getNet]
+    }
+  }
+  set box [$bterm getBBox]
+  set buffer [port_buffer $block $name [list [$box xMin] [expr {[$box yMax] + 1000}]]]
+  set chain [odb::dbNet_create $block "${name}_chain"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $chain
+  return $chain
+}
+
+# chain tail: a buffer that drives the output port alone; the tie cell that held the port low goes
+proc chain_tail {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  set drivers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      lappend drivers $iterm
+    }
+  }
+  set buffer [expr {[llength $drivers] == 1 ? [[lindex $drivers 0] getInst] : "NULL"}]
+  if {$buffer ne "NULL" && [llength [$net getITerms]] == 1 && [string match BUF* [[$buffer getMaster] getName]]} {
+    set input [$buffer findITerm A]
+    set old [$input getNet]
+    $input disconnect
+    remove_if_idle $old
+    return $input
+  }
+  foreach iterm $drivers {
+    set driver [$iterm getInst]
+    $iterm disconnect
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+    }
+  }
+  set box [$bterm getBBox]
+  set buffer [port_buffer $block $name [list [$box xMin] [expr {[$box yMax] + 1000}]]]
+  [$buffer findITerm Y] connect $net
+  return [$buffer findITerm A]
+}
+
+# a net left without loads, and the tie cell or buffer chain that drove it
+proc remove_if_idle {net} {
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set drivers {}
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers [$iterm getInst]
+      } else {
+        incr loads
+      }
+    }
+    if {$loads || [llength $drivers] > 1} {
+      return
+    }
+    set next "NULL"
+    if {[llength $drivers] == 1} {
+      set driver [lindex $drivers 0]
+      if {![regexp {^(BUF|TIE)} [[$driver getMaster] getName]]} {
+        return
+      }
+      foreach pin [$driver getITerms] {
+        if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+          set next [$pin getNet]
+        }
+      }
+      odb::dbInst_destroy $driver
+    }
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# each chain takes a band of columns and snakes north and back south in an even number of strips,
+# so that it starts and ends at the south edge where its ports lie
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+set strips [expr {[llength $chains] * $strips_per_chain}]
+set order {}
+for {set strip 0} {$strip < $strips} {incr strip} {
+  set part [lrange $flops [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
+  lappend order {*}[lsort -integer -index 2 {*}[expr {$strip % 2 ? "-decreasing" : ""}] $part]
+}
+for {set index 0} {$index < [llength $chains]} {incr index} {
+  set chain [lindex $chains $index]
+  set members [lrange $order [expr {$index * $total / [llength $chains]}] [expr {($index + 1) * $total / [llength $chains] - 1}]]
+  set previous [chain_head $block "scan_in\[$chain\]"]
+  foreach entry $members {
+    set inst [lindex $entry 0]
+    [$inst findITerm SI] connect $previous
+    set previous [[$inst findITerm QN] getNet]
+  }
+  [chain_tail $block "scan_out\[$chain\]"] connect $previous
+  utl::info FLW 21 "scan chain $chain: [llength $members] flip-flops"
+}
+
+# the port buffers join the supplies
+global_connect
