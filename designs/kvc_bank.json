@@ -58,7 +58,17 @@
     ],
     "instance": "dut.u_bank0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=paths",
+      "+test=hazards",
+      "+test=resets",
+      "+test=reset_random +verilator+rand+reset+2 +verilator+seed+7",
+      "+test=packets",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5"
     ]
   },
   "spec": "doc/spec.rst",

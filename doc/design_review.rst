@@ -115,8 +115,9 @@ it. Bench runs are named by their ``+test`` argument.
      - moderate
      - A 2-entry return slice with a registered ready in the bank closes a
        3-cycle loop, so a streamed lane carries two beats in three cycles.
-     - Three-entry return slices, fed against credits by the bank's skid
-       buffer.
+     - Return slices fed against credits by the bank's skid buffer. With
+       every boundary registered the loop is four cycles, so the slices
+       hold four entries.
      - bench ``stream``: 16 back-to-back reads on each lane, latency of every
        beat
    * - R13

@@ -8,7 +8,9 @@ Slot ``s`` (0 to 255) is held in bank ``s[1:0]`` at local slot ``s[7:2]``.
 A slot holds eight 256-bit beats, numbered 0 to 7.
 
 Byte parity is even: bit ``i`` of a parity bus is the exclusive OR of bits
-``8i+7`` to ``8i`` of its data bus.
+``8i+7`` to ``8i`` of its data bus. The SRAM holds no parity, so parity on
+read data is generated from the stored beat, and a beat written with a
+parity error reads back with good parity.
 
 Ports
 -----
@@ -167,7 +169,8 @@ writes a beat as a whole. In addition:
   ``2 * SKID_DEPTH + 2`` cycles, sooner than any move that the hazard stage
   did not see can write.
 * A read that meets a move or an accept in any other order may return the
-  content from before or after it.
+  content from before or after it. This includes a read whose request
+  transfers in the cycle of an accept's first or last word.
 
 A read of a slot that is free, or that an accept has freed before its free
 report, returns whatever the slot holds.
@@ -187,7 +190,9 @@ error report (code 7).
 A fill beat is written into its slot and beat, in the order of arrival within
 one bank. A fill of a beat that is the destination of a pending move waits
 until that move has written the beat, so the fill wins. Fills sustain one
-beat per cycle into one bank when no move writes that bank.
+beat per cycle into one bank when no move writes that bank. A fill beat that
+transfers in the same cycle as an accept's last word counts as arriving
+before the accept.
 
 Packets in
 ----------
@@ -225,8 +230,12 @@ with the words that follow it up to the next first word.
      - 1
      - bits 51:44 slot
 
-The engine accepts packet words while it has room; an accept in decode, an
-allocation or a full descriptor queue hold ``pkt_in_ready`` low.
+The engine accepts packet words while it has room. ``pkt_in_ready`` is low
+from the last word of an accept until its destinations are marked allocated
+and its end-of-path entry is written, or until it is refused, so the packet
+after an accept is decoded only once the accept's destinations are allocated.
+Bits that a layout does not name are ignored. A first word of an unknown type
+that cuts an accept short gives the report of code 3 and then that of code 4.
 
 Accept
 ~~~~~~
@@ -248,7 +257,12 @@ Otherwise, with ``n`` the number of bits set in ``A``:
 * When every move of the accept has written its eight beats, the draft
   positions (bits of ``D``) that are not destinations are freed, and one free
   report is sent. An accept that moves nothing still sends its free report, in
-  order with the others.
+  order with the others. The report counts every bit of its freed mask, while
+  ``FREE_COUNT`` rises only by the slots that were allocated. The slots are
+  free in the bitmap, and ``FREE_COUNT`` shows them, before the first word of
+  the free report is sent.
+* A refused accept gives one error report (code 1 when both checks fail) and
+  no free report.
 
 Accepts are carried out in arrival order. A later accept's move never reads a
 slot before an earlier accept's move has written it, and never writes a slot
@@ -265,15 +279,16 @@ Allocate
 
 The lowest free slot is marked allocated, its slot map entry becomes sequence,
 depth and position from the packet with state draft, and an allocation report
-names it. When no slot is free, the report has its fail bit set and nothing
-changes.
+names it. When no slot is free, the report has its fail bit set, its slot field is
+zero and nothing changes.
 
 Slot read
 ~~~~~~~~~
 
 A slot report returns the slot map entry. Its state field reads free (0)
-whenever the slot is free in the free bitmap. Slot reads and slot map updates
-take effect in packet order.
+whenever the slot is free in the free bitmap; the other fields of a freed
+slot keep their last values. Slot reads and slot map updates take effect in
+packet order.
 
 Packets out
 -----------
@@ -336,9 +351,15 @@ sent without other reports between them.
      - fill beat without a credit
      - 10:3 slot, 2:0 beat
 
-Reports are sent in the order of the events that cause them, except that a
-parity error report is sent at the next report boundary. While a parity
-report waits, further parity errors are counted but not reported.
+Reports are sent in the order of the events that cause them. Events of one
+cycle are ordered free report, fill overrun, then the report of a packet.
+An allocation, configuration or slot read waits while a free is being
+applied, so its report falls wholly before or after the free report. A
+parity error report is sent at the next report boundary. While a parity or
+overrun report waits, further errors of that kind are counted (parity) or
+dropped (overrun) without a report. When several banks see a parity error in
+one cycle, the lowest bank is reported. The detail of code 3 is the type of
+the cut packet, which is always 1.
 
 Slot map entry
 ~~~~~~~~~~~~~~
@@ -373,7 +394,8 @@ Configuration registers
    * - 0x00
      - CTRL
      - 0x1
-     - bit 0: send parity error reports. Other bits read zero
+     - bit 0: send parity error reports. Other bits read zero and are
+       ignored on a write
    * - 0x01
      - FREE_COUNT
      - 256
@@ -381,12 +403,13 @@ Configuration registers
    * - 0x02
      - PARITY_ERRORS
      - 0
-     - parity errors seen, saturating at 65535; a write clears it
+     - beats with a parity error, counted whatever CTRL says, saturating
+       at 65535; a write of any value clears it
    * - 0x03
      - STATUS
      - 0
-     - read only: bit 0 a move is pending, bits 15:8 descriptor queue
-       occupancy
+     - read only: bit 0 an accept is in decode, a descriptor is queued or a
+       move is pending; bits 15:8 descriptor queue occupancy (0 to 128)
 
 A write to a read-only register is ignored. Any other address gives an error
 report (code 6), and a read of it returns no data report.
@@ -399,9 +422,10 @@ asynchronous clear; the logic sees a synchronous reset, pipelined to the
 partitions. The minimum reset is 8 cycles of ``clk`` with ``rst_n`` low, which
 covers the synchronizer, the reset pipeline and the clearing of every register
 pipeline. A reset discards every request, fill, packet and move in flight and
-the content of the free bitmap, the descriptor queue and the tables. SRAM
-content is kept but undefined as to which in-flight writes completed, and the
-slot map is not cleared.
+the content of the free bitmap (every slot is free after reset), the
+descriptor queue, the tables and the registers. SRAM content is kept but
+undefined as to which in-flight writes completed, and the slot map is not
+cleared.
 
 While the logic behind a port is in reset, the port accepts nothing:
 ``att_req_ready`` and ``pkt_in_ready`` are low, fill beats are not accepted,

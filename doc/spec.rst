@@ -115,9 +115,32 @@ the hazard stage holds every read whose slot lies in the 64 slots from
 ``base_dst``, so that a read that follows the accept cannot pass before the
 map shows its destinations.
 
-Descriptor format (64 bits): bit 63 end of path, bits 62:60 path tag, bits
-15:8 source slot, bits 7:0 destination slot; other bits zero. An end-of-path
-entry carries only its tag.
+Descriptor format (64 bits): bit 63 end of path, bits 62:60 path tag (the
+index of the path record, 0 to 3), bits 15:8 source slot, bits 7:0
+destination slot; other bits zero. An end-of-path entry carries only its
+tag.
+
+Accept decode, counted from the edge L of the accept's last word:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - event
+   * - L+1
+     - offset and mask checks
+   * - L+2
+     - error report and release, or start of the remap
+   * - L+3 or later
+     - ranking starts once every older fill beat is written
+   * - L+5+r
+     - rank r: map bit set if it moves, destination marked allocated, slot
+       map write, descriptor written
+   * - L+5+n, at least L+8
+     - end-of-path entry and path record written; hold and port released
+
+The window hold covers the 64 slots from ``base_dst`` from the edge after the
+accept's first word until the release.
 
 Move table
 ~~~~~~~~~~
@@ -223,7 +246,8 @@ different sub-banks:
   read unless the move write uses its sub-bank, in which case it waits a
   cycle (the next move write has the other parity);
 * a move read is granted when no attention read is granted, and is otherwise
-  refused;
+  refused (it is also refused if a move write uses its sub-bank, which the
+  parity rule never allows and an assertion checks);
 * the fill buffer's head is written in a cycle with no move write and no read
   of its sub-bank.
 
@@ -232,7 +256,13 @@ an age limit can be added to it without new pins.
 
 The request buffer holds ``SKID_DEPTH`` requests, so it never overflows. The
 skid buffer holds ``SKID_DEPTH`` beats and sends to the lane's return slice
-against three credits. A skid credit goes back to the top when a beat leaves
+against four credits, one for each slice entry. Every boundary is
+registered, so the credit loop is four cycles: the bank's output register,
+the slice, the transfer at ``att_rsp`` with the registered credit, and the
+bank's credit input register. Four entries carry one beat in every cycle,
+where the three of the plan carried three beats in four cycles. The request
+credit loop through the hazard stage is six cycles, so a ``SKID_DEPTH``
+below 6 cannot stream one beat a cycle. A skid credit goes back to the top when a beat leaves
 the skid buffer. The fill buffer holds ``FILL_DEPTH`` = 4 beats, which covers
 the four-cycle credit loop (beat leaves the top, bank write register, macro
 write and credit register, credit in the top), so one bank takes a fill beat
