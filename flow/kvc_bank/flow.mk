@@ -93,12 +93,12 @@ bank-early:
 # equivalence of the placed netlist with the RTL, scan held off
 BANK_EQ = $(BANK_BUILD)/equivalence
 
-.PHONY: bank-eqcheck
-bank-eqcheck:
+.PHONY: bank-equivalence
+bank-equivalence:
 	cd $(BANK_ROOT) && BANK_ODB=$(BANK_RESULTS)/3_place.odb BANK_NETLIST_OUT=$(BANK_EQ)/placed.v \
 	  $(PNR_RUN) flow/scripts/bank_write_netlist.tcl > $(BANK_WORK)/logs/eq_netlist.log 2>&1
-	cd $(BANK_ROOT) && $(EQCHECK_PREPARE) $(BANK_EQ) $(BANK_SYNTH)/stages $(BANK_EQ)/placed.v $(BANK_RTL)
-	cd $$(realpath $(BANK_EQ)) && $(EQCHECK_RUN) $(notdir $(EQCHECK_JOB)) > equivalence.log 2>&1; \
+	cd $(BANK_ROOT) && $(EQUIV_PREPARE) $(BANK_EQ) $(BANK_SYNTH)/stages $(BANK_EQ)/placed.v $(BANK_RTL)
+	cd $$(realpath $(BANK_EQ)) && $(EQUIV_RUN) $(notdir $(EQUIV_JOB)) > equivalence.log 2>&1; \
 	  status=$$?; tail -5 equivalence.log; exit $$status
 
 # views of the placed bank for the top: a LEF, and a timing view per corner, each in its own session
