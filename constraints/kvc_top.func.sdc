@@ -44,3 +44,12 @@ set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# mission mode holds scan shift off, so the scan muxes pass D and the clock gates follow their enables
+set_case_analysis 0 [get_ports scan_en]
+
+# with scan_en at 0 no scan flop samples its SI pin, so scan_in reaches no state, and scan_out has
+# no meaning outside shift; the chains of u_bank0 run 450 um from the south edge, and shift mode
+# times them at 100 MHz; hold stays checked here
+set_false_path -setup -from [get_ports scan_in*]
+set_false_path -setup -to [get_ports scan_out*]

@@ -1,7 +1,7 @@
 Floorplan of kvc_bank
 =====================
 
-The partition is a rectangle of 146.88 x 112.32 um. Its front edge is the
+The partition is a rectangle of 154.224 x 112.32 um. Its front edge is the
 west edge in orientation N and carries every signal pin. The four
 ``fakeram_256x128`` macros stand at the back, along the east edge, as two
 facing pairs, one pair per sub-bank. The logic fills the west part of the
@@ -17,30 +17,31 @@ straps, which the top joins from above, and routing stays on M1 to M6.
      - upper right (um)
    * - die
      - (0, 0)
-     - (146.88, 112.32)
+     - (154.224, 112.32)
    * - core
      - (1.08, 2.16)
-     - (145.80, 110.16)
+     - (153.144, 110.16)
    * - ``u_sram0.u_low`` (FN)
-     - (54.864, 2.160)
-     - (71.584, 86.160)
+     - (62.208, 2.160)
+     - (78.928, 86.160)
    * - ``u_sram0.u_high`` (N)
-     - (83.592, 2.160)
-     - (100.312, 86.160)
+     - (90.936, 2.160)
+     - (107.656, 86.160)
    * - ``u_sram1.u_low`` (FN)
-     - (100.332, 2.160)
-     - (117.052, 86.160)
+     - (107.676, 2.160)
+     - (124.396, 86.160)
    * - ``u_sram1.u_high`` (N)
-     - (129.060, 2.160)
-     - (145.780, 86.160)
+     - (136.404, 2.160)
+     - (153.124, 86.160)
 
 Size
 ----
 
 The core is sized for a utilization of 54% at the routed database, counting
 standard cells (taps, tree and repair cells included) and macros over the
-core area. The figures come from the first synthesis at ``SKID_DEPTH`` = 8
-and from the floorplan and placement of that netlist.
+core area. The figures come from the synthesis at ``SKID_DEPTH`` = 12 and from
+the floorplan and placement of that netlist; the rows marked as estimates
+come from a trial of the clock tree stage at ``SKID_DEPTH`` = 8.
 
 .. list-table::
    :header-rows: 1
@@ -52,39 +53,28 @@ and from the floorplan and placement of that netlist.
    * - four macros, 16.72 x 84 um each
      - 5,617.9
      - LEF
-   * - logic and clock gates of the synthesis
-     - 465.4
-     - 4,368 cells at the floorplan
-   * - 4,672 registers as SDFHx1 scan flip-flops
-     - 1,703.0
-     - swapped at the floorplan
-   * - taps and end caps
-     - 75.9
-     - 2,604 cells
-   * - port buffers and repair at placement
-     - 159.5
-     - 2,132 cells
-   * - clock tree
-     - 60
-     - about 300 buffers, estimate
-   * - hold buffers at the macro inputs
-     - 200
-     - up to five on each of 552 inputs, estimate
-   * - repair after the tree
-     - 80
-     - estimate
+   * - logic, clock gates and registers of the synthesis
+     - 2,145.6
+     - 10,897 cells, 5,885 registers
+   * - registers swapped to SDFHx1 scan flip-flops
+     - 429.0
+     - 5,885 x 0.0729 um²
+   * - taps, port buffers and repair at placement
+     - 381.5
+     - placed database
+   * - clock tree, hold buffers and repair after the tree
+     - 250
+     - estimate, 1.5 points in the trial
    * - total at the routed database
-     - 8,362
+     - 8,824
      -
 
-The core then needs 8,362 / 0.54 = 15,485 um². Its height is set by the
+The core then needs 8,824 / 0.54 = 16,341 um². Its height is set by the
 macros: 84 um of macro and a strip of 24 um above them, which holds a full
 row of logic across the partition and takes the channels' routes north,
-give 108 um or 400 rows. The width follows as 144.72 um (2,680 sites), for
-a core of 15,630 um² and an expected 53.5% at the routed database. The
-placed database reaches 51.4%, and a trial of the clock tree stage, with
-165 tree buffers and 1,255 hold buffers (most of them on the scan chains),
-52.7%.
+give 108 um or 400 rows. The width follows as 152.064 um (2,816 sites), for
+a core of 16,423 um² and an expected 53.7% at the routed database. The
+placed database reaches 52.2%.
 
 The core sits 2.16 um above the die's lower edge, because 2.16 um is the
 least multiple of both the row height (0.27 um) and the M4 pitch (0.048 um):

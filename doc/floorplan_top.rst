@@ -58,7 +58,7 @@ takes its place, which gives a box of 350.19 x 496.80 um.
      - value
      - origin
    * - partition outline :math:`W_b \times H_b`
-     - 146.88 x 112.32
+     - 154.224 x 112.32
      - the partition's abstract
    * - channel between stacked partitions :math:`c`
      - 10.80
@@ -70,26 +70,26 @@ takes its place, which gives a box of 350.19 x 496.80 um.
      - 10.80
      - room for ``pkt_out`` and its routes into the elbow
    * - inner corner :math:`(X_i, Y_i)`
-     - (196.83, 246.24)
+     - (204.174, 246.24)
      -
    * - bounding box :math:`W \times H`
-     - 343.71 x 481.68
+     - 358.398 x 481.68
      -
    * - elbow
-     - 196.83 x 246.24
+     - 204.174 x 246.24
      -
    * - north arm
-     - 196.83 x 235.44
+     - 204.174 x 235.44
      -
    * - east arm
-     - 146.88 x 246.24
+     - 154.224 x 246.24
      -
    * - notch
-     - 146.88 x 235.44
+     - 154.224 x 235.44
      -
 
-The L covers 130,977 um², of which the partitions take 65,990 um² and the
-top's rows about 64,000 um². The top's cells fill about 16% of its rows, so
+The L covers 136,323 um², of which the partitions take 69,290 um² and the
+top's rows about 65,033 um². The top's cells fill about 16% of its rows, so
 the elbow is sized by the arms and not by the logic.
 
 The y-mirrored partitions (``u_bank1`` in S, ``u_bank3`` in FS) are placed
@@ -132,11 +132,11 @@ Partitions and macros
      - east, onto the channel
    * - ``u_bank2``
      - N
-     - (196.83, 123.07)
+     - (204.174, 123.07)
      - west, onto the elbow
    * - ``u_bank3``
      - FS
-     - (196.83, 0.02)
+     - (204.174, 0.02)
      - west, onto the elbow
    * - slot map (``fakeram7_256x32``)
      - N

@@ -20,9 +20,9 @@ export CORNERS = WC BC
 export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 
-# floorplan: core of 144.72 x 108 um for 54% at the routed database
-export DIE_AREA = 0 0 146.88 112.32
-export CORE_AREA = 1.08 2.16 145.80 110.16
+# floorplan: core of 152.064 x 108 um for 54% at the routed database
+export DIE_AREA = 0 0 154.224 112.32
+export CORE_AREA = 1.08 2.16 153.144 110.16
 export FOOTPRINT_TCL = $(BANK_SCRIPTS)/bank_pins.tcl
 export POST_FLOORPLAN_TCL = $(BANK_SCRIPTS)/bank_scan_swap.tcl
 

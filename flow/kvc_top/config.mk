@@ -10,7 +10,7 @@ export NUM_CORES = 4
 
 # synthesis, with the partition as a black box
 export SYNTH_NETLIST_FILES = $(top_root)/build/top_flow/synth/kvc_top.v
-export SDC_FILE = $(top_root)/constraints/kvc_top.func.sdc
+export SDC_FILE = $(top_root)/constraints/kvc_top.layout.sdc
 export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/kvc_bank.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef

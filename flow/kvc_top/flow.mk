@@ -10,6 +10,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 TOP_BUILD = $(TOP_ROOT)/build/top_flow
 TOP_SDC = $(TOP_ROOT)/constraints/kvc_top.func.sdc
+TOP_LAYOUT_SDC = $(TOP_ROOT)/constraints/kvc_top.layout.sdc
 TOP_PLATFORM = $(FLOW_HOME)/platforms/asap7
 
 # the top's own RTL; the partition is a black box, declared by its port list
@@ -67,14 +68,14 @@ done
 endef
 
 # the stock flow follows neither its configuration nor the hooks: a change to either starts it afresh
-TOP_FLOW_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
+TOP_FLOW_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
                   $(wildcard $(TOP_ROOT)/flow/scripts/top_*.tcl) $(TOP_ROOT)/flow/scripts/scan_swap.tcl
 
 $(TOP_RESULTS)/1_2_yosys.v: $(TOP_FLOW_INPUTS)
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	cp $(TOP_NETLIST) $@
-	cp $(TOP_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
+	cp $(TOP_LAYOUT_SDC) $(TOP_RESULTS)/1_2_yosys.sdc
 
 .PHONY: top-floorplan
 top-floorplan: $(TOP_RESULTS)/1_2_yosys.v
