@@ -23,23 +23,93 @@ Levels and sizes
    * - level
      - module
      - instances
-     - planned cells
+     - cells (first synthesis; planned)
      - macros
    * - top
      - ``kvc_top``
      - 1
-     - 17,000
+     - 55,366 (17,000)
      - ``fakeram7_256x32`` (slot map), ``fakeregfile_128x64`` (descriptor
        queue)
    * - partition
      - ``kvc_bank``
      - 4
-     - 21,000 each
+     - 10,897 each (21,000)
      - four ``fakeram_256x128``
 
 The return skid depth of a bank, ``SKID_DEPTH``, is the sizing parameter
 (4 to 12). Cell counts per level and unit at the first synthesis, and the
 value chosen, are recorded in the section on size below.
+
+Size
+----
+
+Cells were counted at the first synthesis, at the slow corner with RVT
+cells, every register kept as written and the partition as a black box in
+the top. ``SKID_DEPTH`` adds about 470 cells to a bank for each entry (7,348
+cells at 4, 9,041 at 8, 10,897 at 12), so the total is 4 x 10,897 + 55,366 =
+98,954 cells at ``SKID_DEPTH`` = 12, the value nearest the planned 101,000.
+The planned split of 21,000 cells a bank and 17,000 in the top does not
+hold: a bank holds about 11,000 cells and the top about 55,000. The plan
+counted neither the 256-bit registers of the top (return slices, crossbar
+input registers, fill queue and fill output, 5,500 flip-flops) nor the move
+table and its scheduler.
+
+.. list-table:: Top, cells by unit (hierarchy kept; the flat netlist has 55,366)
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``kvc_move_table``
+     - 10,881
+   * - ``kvc_move_sched`` (with ``kvc_move_match``, 2,809)
+     - 6,871
+   * - ``kvc_free_map``
+     - 5,320
+   * - ``kvc_crossbar``
+     - 4,994
+   * - ``kvc_fill_input``
+     - 4,471
+   * - ``kvc_move_inflight``
+     - 3,937
+   * - ``kvc_att_rsp_slice``, four
+     - 9,426
+   * - ``kvc_accept_remap``
+     - 1,844
+   * - ``kvc_pkt_decoder``
+     - 1,509
+   * - ``kvc_dest_map``
+     - 1,164
+   * - ``kvc_report``
+     - 714
+   * - ``kvc_desc_queue`` (with its register file)
+     - 582
+   * - ``kvc_att_req_slice`` and ``kvc_hazard``, four each
+     - 582
+   * - registers, reset, slot map and glue
+     - 434
+   * - total
+     - 55,605
+
+.. list-table:: Partition, cells by unit at ``SKID_DEPTH`` = 12 (hierarchy kept; the flat netlist has 10,897)
+   :header-rows: 1
+
+   * - unit
+     - cells
+   * - ``kvc_bank_skid``
+     - 6,241
+   * - ``kvc_bank`` (boundary registers, read and write pipelines)
+     - 2,366
+   * - ``kvc_bank_fill_buffer``
+     - 2,181
+   * - ``kvc_bank_req_buffer``
+     - 531
+   * - parity generators and check
+     - 357
+   * - arbiter, clock gates and macros
+     - 36
+   * - total
+     - 11,712
 
 Slot addressing
 ---------------

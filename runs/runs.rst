@@ -1,0 +1,62 @@
+Runs
+====
+
+Every run that decided something, in order. Timing is at the slow corner
+(SS) in mission mode with 5% OCV and 30 ps setup uncertainty, ideal clocks
+and placement parasitics until the clock tree is built. Hold is at SS until
+the fast corner is timed. Overflow counts global-route gcells over capacity.
+DRC counts wait for detailed routing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 14 9 8 8 8 14 7 16
+
+   * - run
+     - stage reached
+     - commit
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - ``kvc_bank`` at ``SKID_DEPTH`` 8 (:doc:`bank_trial_placement`)
+     - placement
+     - before 1cd0229
+     - +99.2
+     - 0
+     - +51.8
+     - 8 gcell edges
+     - not run
+     - 9,041 cells, 51.4%
+   * - ``kvc_bank`` at ``SKID_DEPTH`` 12 (:doc:`bank_trial_placement`)
+     - placement
+     - 5712a24
+     - +90.0
+     - 0
+     - +51.1
+     - not measured
+     - not run
+     - 10,897 cells, 52.2%
+   * - ``kvc_top``, first (:doc:`top_trial_placement`)
+     - placement
+     - before 140c361
+     - -86.5
+     - -382
+     - +16.2
+     - 93 gcells
+     - not run
+     - 55,366 cells
+   * - ``kvc_top``, second (:doc:`top_trial_placement`)
+     - placement
+     - 5712a24
+     - +49.3
+     - 0
+     - +8.1
+     - 128 gcells
+     - not run
+     - 69,774 placed cells
+
+Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
+(``kvc_top_place.png``) of the second runs, drawn by ``make bank-place`` and
+``make top-place`` at commit 5712a24.
