@@ -22,8 +22,8 @@ test: test-function test-unit test-flow test-early test-checks
 
 # bench, design and lock at both levels
 test-function:
-	$(SIGNOFF) run signoff/kvc_top.toml --only lock,design,bench,mutants --out $(BUILD)/ci/kvc_top.function
-	$(SIGNOFF) run signoff/kvc_bank.toml --only lock,design,bench,mutants --out $(BUILD)/ci/kvc_bank.function
+	$(SIGNOFF) run signoff/kvc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_top.function
+	$(SIGNOFF) run signoff/kvc_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank.function
 
 test-unit:
 	$(PYTHON) -m pytest -q tests

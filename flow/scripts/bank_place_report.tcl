@@ -33,3 +33,6 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 puts "unconnected supply pins: $open"
+if {$open > 0} {
+  error "$open supply pins are not on a supply net"
+}
