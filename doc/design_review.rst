@@ -25,7 +25,7 @@ it. Bench runs are named by their ``+test`` argument.
        slots.
      - Every accept ends with an end-of-path entry in the descriptor queue,
        and its free report is sent when that entry retires.
-     - bench ``accepts``: masks 0x0F, 0x1 and 0 give free reports of 60, 63
+     - bench ``paths``: masks 0x0F, 0x1 and 0 give free reports of 60, 63
        and 64 slots and the free count
    * - R2
      - serious
@@ -35,7 +35,7 @@ it. Bench runs are named by their ``+test`` argument.
      - A 256-bit destination-pending map, set at decode and cleared when the
        move enters the table, read by the hazard stage beside the table
        compare. An accept in decode holds reads of its destination window.
-     - bench ``hazards``: reads of every destination of a queued path from
+     - bench ``paths``: reads of every destination of a queued path from
        one cycle after its accept; Murphi pipeline model
    * - R3
      - serious
@@ -51,8 +51,8 @@ it. Bench runs are named by their ``+test`` argument.
        all 16 moves under a slot-level hold, about 170 cycles against 32.
      - Per-beat ordering (rule 2) with cancel of the successor's write when
        the older beat is refused (rule 3).
-     - bench ``refusals``: shifts of 1 to 4 slots checking every
-       destination; Murphi pipeline model with refusals
+     - bench ``paths``: shifts of 1 to 4 slots checking every destination;
+       Murphi pipeline model with refusals
    * - R5
      - serious
      - The move path as first listed gives L = 6, so arriving writes and new
@@ -69,7 +69,7 @@ it. Bench runs are named by their ``+test`` argument.
      - Offsets 1 to 63 are refused with an error report. Rule 1 makes a move
        whose source or destination is an older move's destination wait for
        its retirement.
-     - reference model tests and bench ``accepts`` at offsets 0, 8, 63, 64
+     - reference model tests and bench ``paths`` at offsets 0, 8, 63, 64
        and 248 with wrapped windows, and the chained pair of paths
    * - R7
      - serious
@@ -78,16 +78,17 @@ it. Bench runs are named by their ``+test`` argument.
        age.
      - The top re-issues a refused beat at edge 4, ahead of new beats, and the
        command carries the beat's age (saturating at 15) from the start.
-     - bench ``refusals``: lane 1 reads bank 1 in every cycle while a path
-       moves through it (figure ``starved_path_cycles``)
+     - bench ``hazards``: lane 1 reads bank 1 in every cycle while a path
+       moves out of it (figure ``starved_path_cycles``)
    * - R8
      - serious
      - A reset of the engine alone breaks the fill credits and the packet
        framing.
      - ``fill_credit_reset`` during reset and four credits after release;
        first-word flags on both packet channels.
-     - bench ``reset``: reset at each cycle of an accept and of a fill burst,
-       then a fill and an accept in the first cycle after release
+     - bench ``resets``: reset at each cycle of an accept and of a fill
+       burst, then a fill and an accept in the first cycle after release;
+       ``reset_random`` from a random start
    * - R9
      - moderate
      - An oldest-first matching finishes a path whose source banks each send
@@ -118,7 +119,7 @@ it. Bench runs are named by their ``+test`` argument.
      - Return slices fed against credits by the bank's skid buffer. With
        every boundary registered the loop is four cycles, so the slices
        hold four entries.
-     - bench ``stream``: 16 back-to-back reads on each lane, latency of every
+     - bench ``hazards``: back-to-back reads on every lane, latency of every
        beat
    * - R13
      - serious
@@ -131,7 +132,7 @@ it. Bench runs are named by their ``+test`` argument.
        direct successor. Rule 2 issues a successor's beat only in a cycle
        after its predecessor's, so at most the direct successor is in flight
        when a refusal arrives.
-     - bench ``refusals``: in-place shift by one with reads on every lane in
+     - bench ``hazards``: in-place shift by one with reads on every lane in
        every cycle; Murphi pipeline model
    * - R14
      - serious
@@ -151,7 +152,7 @@ it. Bench runs are named by their ``+test`` argument.
      - The accept carries a 64-bit draft mask. Only draft positions that are
        not destinations are freed, and an accept bit outside the draft mask
        is refused with an error report.
-     - reference model tests and bench ``accepts``: two sequences in one
+     - reference model tests and bench ``packets``: two sequences in one
        window
    * - R16
      - moderate
@@ -170,8 +171,8 @@ it. Bench runs are named by their ``+test`` argument.
        still queued, so a read returns the first accept's row.
      - The remap waits while any of its moved destinations is marked in the
        map, and marks only destinations that really move.
-     - bench ``hazards``: accept 1 with mask bits 1 to 40 and accept 2 with
-       bits 1 to 39 on the same window, then a read of slot 38
+     - bench ``paths``: accept 1 with mask bits 1 to 40 and accept 2 with
+       bits 1 to 39 on the same window, then reads of the destinations
    * - R18
      - moderate
      - With two fill buffer entries per bank and a four-cycle credit loop,

@@ -246,9 +246,34 @@ among the bank pairs that have an eligible beat (24 candidates), preferring
 the one with the most beats left, and otherwise takes a maximal matching.
 Among entries of one bank pair the oldest eligible one issues.
 
+The scheduler is pipelined over the two cycles before a command leaves,
+which the parity rule allows, because a decision for cycle ``c`` depends only
+on the decisions for cycles of the same parity. In cycle ``c-3`` it finds the
+eligible entries (rules 1 and 2, the lowest waiting beat of the parity, the
+entries chosen in cycle ``c-4`` counted as issued), in cycle ``c-2`` it
+chooses the matching and the oldest entry of each chosen pair, and in cycle
+``c-1`` it inserts the re-issues. "Beats left" is each bank pair's count of
+unwritten beats in four classes (1 to 8, 9 to 16, 17 to 24, more), summed
+over the permutation's pairs; ties go to the lowest permutation in
+lexicographic order. The maximal matching is a wavefront whose starting
+diagonal rotates every cycle.
+
+A plain preference for complete permutations starves the oldest entry when
+many paths are queued, and the table then fills with younger entries that
+wait on it. So while 16 or more entries are valid, the bank pair of the
+oldest entry with a waiting beat of the cycle's parity must be in the
+matching: the best complete permutation that contains it is used, else a
+maximal matching that starts with it. This only chooses among eligible
+beats, so the ordering rules are untouched.
+
 A refused beat is issued again at edge 4 of its first issue, ahead of new
-beats and on the same parity. The beat command carries the beat's age, the
-cycles since its first issue, saturating at 15.
+beats and on the same parity; a new beat that meets it on a bank is dropped
+and stays waiting. The beat command carries the beat's age, the cycles since
+its first issue, saturating at 15. A refused beat counts as issued for rule
+2. A beat whose choice rested on a view that a cancel or drop has since made
+stale is cancelled before it leaves, so every live successor stays at least
+two cycles behind its predecessor's latest issue. An end-of-path entry
+retires when it is the oldest entry.
 
 Move path edges, counted from the edge at which a beat command leaves the
 generator:
