@@ -22,3 +22,6 @@ EQUIV ?= eqcheck
 EQUIV_RUN = $(EQUIV) --config
 EQUIV_JOB = $(TOOLS_DIR)/eqcheck/kvc_bank.yaml
 EQUIV_PREPARE = $(TOOLS_DIR)/eqcheck/prepare.sh
+
+# every bench run of the top in the simulator, beside the sign-off command's runs in Verilator
+BENCH_SIM = $(PYTHON) $(TOOLS_DIR)/bench_sim.py
