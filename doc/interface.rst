@@ -162,12 +162,12 @@ writes a beat as a whole. In addition:
   destination of that accept.
 * A read whose request transfers after a fill beat returns that fill's data
   or later content.
-* A read whose request transfers before the first word of an accept, and
-  which is not held at the hazard stage, returns the beat as it was before
-  that accept's moves. A read leaves the hazard stage only with a reserved
-  entry of its bank's return skid buffer, so it reads the SRAM within
-  ``2 * SKID_DEPTH + 2`` cycles, sooner than any move that the hazard stage
-  did not see can write.
+* A read leaves the hazard stage only with a reserved entry of its bank's
+  return skid buffer, so a read that has passed the hazard stage never waits
+  for the return path before it reads the SRAM. It can still wait behind
+  earlier reads of its lane, so a read whose request transfers before an
+  accept's first word may return the content from before or after that
+  accept's moves.
 * A read that meets a move or an accept in any other order may return the
   content from before or after it. This includes a read whose request
   transfers in the cycle of an accept's first or last word.
@@ -189,10 +189,13 @@ error report (code 7).
 
 A fill beat is written into its slot and beat, in the order of arrival within
 one bank. A fill of a beat that is the destination of a pending move waits
-until that move has written the beat, so the fill wins. Fills sustain one
-beat per cycle into one bank when no move writes that bank. A fill beat that
-transfers in the same cycle as an accept's last word counts as arriving
-before the accept.
+until that move has written the beat, so the fill wins. A fill that
+arrives after an accept's last word, of a slot in the 64 slots from that
+accept's ``base_dst``, also waits until the accept has marked its
+destinations. Fills sustain one beat per cycle into one bank when no move
+writes that bank. A fill beat that transfers in the same cycle as an
+accept's last word counts as arriving before the accept, so the accept's
+moves see it.
 
 Packets in
 ----------

@@ -173,8 +173,9 @@ Accept and move flow
 The decoder checks an accept as the interface specification describes and
 passes it to the remap. The remap waits until every fill beat accepted before
 the accept's last word has been written (each pending fill entry carries an
-"older" flag that the accept sets), and until no destination that really
-moves is marked in the destination-pending map. It then sets the map bit of
+"older" flag that the accept sets), until no destination that really moves
+is marked in the destination-pending map, and until one of the four path
+records is free. It then sets the map bit of
 each destination that really moves, marks all destinations allocated, writes
 their slot map entries, stores the path record (sequence, base, freed mask)
 and writes the descriptors in rank order, one per cycle, followed by an
@@ -234,8 +235,12 @@ Ordering rules. For an entry Y and every older unretired entry X:
 3. If X's beat ``k`` is refused or cancelled, Y's beat ``k`` in flight is
    cancelled when Y's destination is X's source. Rule 2 keeps Y's beat at
    least two cycles behind X's, so when X's refusal arrives only that direct
-   successor can hold beat ``k`` in flight, and the cancel of a whole chain
-   follows from it one link at a time.
+   successor can hold beat ``k`` in flight. A cancel is an event of its own,
+   registered, which cancels the next successor one cycle later, so the
+   cancel of a whole chain advances one link a cycle. Cancelling the whole
+   chain in the cycle of the refusal is wrong: a successor issued in that
+   cycle on the table's registered state would escape, and the protocol
+   model finds a lost row in 16 steps.
 
 Scheduling. Beats issued in one cycle all have the parity of that cycle
 (beat ``k`` is issued only in cycles ``c`` with ``c[0] = k[0]``), and each
