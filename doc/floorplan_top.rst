@@ -140,21 +140,23 @@ Partitions and macros
      - west, onto the elbow
    * - slot map (``fakeram7_256x32``)
      - N
-     - (160.81, 164.16)
+     - (168.16, 144.19)
      - pins west
    * - descriptor queue (``fakeregfile_128x64``)
      - N
-     - (130.84, 172.56)
+     - (138.19, 152.59)
      - pins west
 
-The two top macros stand side by side under the inner corner. Their tops
-lie 40 um below ``u_bank1``, which leaves a corridor for the buses of lanes
-0 and 1 that turn west out of the channel (about 600 nets), and 22 um lie
-between the descriptor queue and the slot map's pins. With 20 um and 16 um
-the macros' surroundings held most of the elbow's overflow (up to 600
-gcells, against under 100). Stacked in one column, they closed about 80 um
-of the elbow's east-west routes on M1 to M4. Every macro and partition has a
-row halo of 2.16 um.
+The two top macros stand side by side under the inner corner. Their tops lie
+60 um below ``u_bank1``, which leaves a corridor for the buses that turn
+west out of the channel and keeps both macros below the response pins of
+``u_bank2`` (y 197 to 231 um). With the tops 40 um below, that bus crossed
+both macros on M6 alone, and 30 gcells over the macros overflowed at the
+global route estimate. 22 um lie between the descriptor queue and the slot
+map's pins. With 20 um and 16 um the macros' surroundings held most of the
+elbow's overflow (up to 600 gcells, against under 100). Stacked in one
+column, they closed about 80 um of the elbow's east-west routes on M1 to M4.
+Every macro and partition has a row halo of 2.16 um.
 
 Pins
 ----

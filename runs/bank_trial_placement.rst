@@ -71,6 +71,6 @@ every register swapped to a scan flip-flop. The placed netlist is proved
 equal to the RTL with ``scan_en`` at 0, and the early sign-off run passes its
 checks (lock, taps, SDC, constraints, exceptions).
 
-Not run: global-route congestion of the second run (the first showed 8
-gcell edges over by one track at the bottom of the first pair's channel),
-the clock tree, routing and the scan chain stitching by location.
+The global-route estimate of the second run has 6 gcells over by one track,
+all on the pin edge of u_sram0.u_low at the south end of the first
+pair's channel. Not run: the clock tree, routing and the scan chain stitching by location.

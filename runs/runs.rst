@@ -35,7 +35,7 @@ DRC counts wait for detailed routing.
      - +90.0
      - 0
      - +51.1
-     - not measured
+     - 6 gcells
      - not run
      - 10,897 cells, 52.2%
    * - ``kvc_top``, first (:doc:`top_trial_placement`)
@@ -56,7 +56,16 @@ DRC counts wait for detailed routing.
      - 128 gcells
      - not run
      - 69,774 placed cells
+   * - ``kvc_top``, third (:doc:`top_trial_placement`)
+     - placement
+     - 66d86f6 with the macro change
+     - +63.0
+     - 0
+     - +21.9
+     - 120 gcells
+     - not run
+     - 72,156 placed cells
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second runs, drawn by ``make bank-place`` and
-``make top-place`` at commit 5712a24.
+``make top-place``.

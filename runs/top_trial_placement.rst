@@ -72,3 +72,73 @@ gcells around the two top macros and in 3 beside the front edge of
 wider halos or a turn so that their pin edges face the open elbow. The
 static IR estimate of the top's grid gives 1.83% (VDD) and 1.94% (VSS)
 against the top's 2% share, at an assumed activity, not the workload's.
+
+Third run
+---------
+
+The overflow of the second run was not at the macros' pin edges. Of its 128
+gcells, 30 lay over the two macros, where only M6 runs east to west, and the
+nets there were the response bus of ``u_bank2`` on its way to lane 2. Its
+pins (y 197 to 231 um) faced the slot map, and buffers of the bus collected
+between the two macros. Most of the rest lay in the corridor above the
+macros, between x 151 and 170 um, where the buses of the north arm turn west.
+The 64 write-mask pins of the descriptor queue, each tied by its own cell
+just west of its pin edge, and the nets of both macros appear in none of the
+overflowing gcells, so wider halos were not tried.
+
+The macros were lowered by 20 um, so that their tops lie 60 um below
+``u_bank1`` (``make top-place``):
+
+::
+
+  func: worst setup slack 63.0 ps, total negative 0.0 ps, worst hold slack 21.9 ps
+  Percentage drop  : 2.40 % (VDD), 2.01 % (VSS)
+
+No gcell over a macro overflows now. The corridor took the response bus of
+``u_bank2`` as well, and its overflow grew, mostly in the gcell columns at
+x 151 to 154 um below the corner of ``u_bank1``. At x 151 um, between y 186
+and 246 um, 2077 nets cross on M2, M4 and M6: 569 of the responses of
+``u_bank0`` and ``u_bank1``, 287 of ``u_bank2``, 372 of the move buses to the
+crossbar and 560 of the top's own logic. That is about three quarters of the
+adjusted capacity, and the columns under the M5 straps overflow first.
+
+A second arrangement placed both macros back to back just south of the
+channel's mouth (x 158.2 um, the slot map in MY with its pins east), to open
+the west side of the corridor. It gave 171 gcells, 157 of them in the mouth
+and 12 along the slot map's pins, and was dropped.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macros
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflowing gcells (at the macros, corridor, north arm)
+     - IR drop VDD / VSS
+   * - tops 40 um below ``u_bank1``
+     - +49.3
+     - 0
+     - +8.1
+     - 128 (33, 92, 3)
+     - 1.83% / 1.94%
+   * - back to back below the mouth
+     - +52.4
+     - 0
+     - +8.5
+     - 171 (12, 157, 2)
+     - 1.93% / 2.28%
+   * - tops 60 um below ``u_bank1``
+     - +63.0
+     - 0
+     - +21.9
+     - 120 (0, 118, 2)
+     - 2.40% / 2.01%
+
+Open: the corridor still overflows by one to four tracks in 118 gcells. The
+remedy lies in the channel's mouth or in the buses' layers, not in the
+macros. The two gcells left in the north arm lie at the south-east corner of
+``u_bank1``, whose front carries pins to within 2 um of each end (its lowest,
+the scan and request pins, at y 248.4 um). These pins are fixed by the
+partition's own flow. The supply drop now exceeds the top's 2% share at an
+assumed activity, at the lane logic near (47, 202) um, away from the macros.

@@ -71,6 +71,9 @@ bank-place: bank-floorplan
 	    $(PNR_RUN) flow/scripts/bank_place_report.tcl > $(BANK_BUILD)/place_timing.$$mode.txt 2>&1 || exit 1; \
 	done
 	grep -hE "^(mode|worst slack|tns)|utilization" $(BANK_BUILD)/place_timing.func.txt $(BANK_BUILD)/place_timing.shift.txt
+	cd $(BANK_ROOT) && BANK_RESULTS=$(BANK_RESULTS) BANK_REPORTS=$(BANK_BUILD)/reports \
+	  $(PNR_RUN) flow/scripts/bank_congestion.tcl > $(BANK_WORK)/logs/congestion.log 2>&1
+	grep "^overflowing gcells" $(BANK_WORK)/logs/congestion.log
 	cd $(BANK_ROOT) && QT_QPA_PLATFORM=offscreen BANK_DEF=$(BANK_RESULTS)/3_place.def \
 	  BANK_IMAGE=$(BANK_BUILD)/bank_place.png openroad -exit -no_init flow/scripts/bank_image.tcl \
 	  > $(BANK_WORK)/logs/image.log 2>&1

@@ -54,12 +54,13 @@ set channel_blockage [odb::dbBlockage_create $block $front [ord::microns_to_dbu 
   [ord::microns_to_dbu $corner_x] [$die yMax]]
 $channel_blockage setSoft
 
-# slot map and descriptor queue side by side under the inner corner, pins to the west, so that
-# together they close only a short stretch of the elbow's east-west routes. They stay 40 um clear
-# of u_bank1, where the north arm's buses turn west, and leave 22 um before the slot map's pins.
+# slot map and descriptor queue side by side under the inner corner, pins to the west, so that together
+# they close only 42 um of the elbow's east-west routes, with 22 um before the slot map's pins. Their tops
+# stay 60 um below u_bank1, clear of u_bank2's response pins. At 40 um that bus crossed both macros on
+# M6 alone and overflowed there, and the corridor where the north arm's buses turn west was full.
 set row_height 0.27
 set site_width 0.054
-set top_y [expr {$corner_y - 40.0}]
+set top_y [expr {$corner_y - 60.0}]
 set macro_x [expr {$corner_x - 36.0}]
 foreach master {fakeram7_256x32 fakeregfile_128x64} {
   foreach inst [instances_of $master] {
