@@ -58,7 +58,7 @@ DRC counts wait for detailed routing.
      - 69,774 placed cells
    * - ``kvc_top``, third (:doc:`top_trial_placement`)
      - placement
-     - 66d86f6 with the macro change
+     - b64b370
      - +63.0
      - 0
      - +21.9
