@@ -24,7 +24,7 @@ export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export DIE_AREA = 0 0 154.224 112.32
 export CORE_AREA = 1.08 2.16 153.144 110.16
 export FOOTPRINT_TCL = $(BANK_SCRIPTS)/bank_pins.tcl
-export POST_FLOORPLAN_TCL = $(BANK_SCRIPTS)/bank_scan_swap.tcl
+export POST_FLOORPLAN_TCL = $(BANK_SCRIPTS)/scan_swap.tcl
 
 # macros: two facing pairs at the back, channel between each pair's pin edges
 export MACRO_PLACEMENT_TCL = $(BANK_SCRIPTS)/bank_macros.tcl

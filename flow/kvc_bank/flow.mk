@@ -48,7 +48,7 @@ done
 endef
 
 # the stock flow follows neither its settings nor the hooks, so a change to either starts it afresh
-BANK_HOOKS = $(addprefix $(BANK_ROOT)/flow/scripts/bank_,pins.tcl scan_swap.tcl macros.tcl pdn.tcl scan_stitch.tcl post_cts.tcl)
+BANK_HOOKS = $(addprefix $(BANK_ROOT)/flow/scripts/,bank_pins.tcl scan_swap.tcl bank_macros.tcl bank_pdn.tcl bank_scan_stitch.tcl bank_post_cts.tcl)
 
 $(BANK_RESULTS)/1_2_yosys.v: $(BANK_NETLIST) $(BANK_ROOT)/constraints/kvc_bank.layout.sdc $(BANK_SDC) \
                              $(BANK_ROOT)/$(BANK_FLOW_DIR)/config.mk $(BANK_HOOKS)
