@@ -133,6 +133,20 @@ function automatic logic [63:0] bits_list(int positions [$]);
   return mask;
 endfunction
 
+// mask of a window at a multiple of four whose rank r reads bank banks[r % 4]
+function automatic logic [63:0] bits_by_bank(int banks [4], int number);
+  logic [63:0] mask = '0;
+  int position = 0;
+  /*verilator unroll_disable*/
+  for (int r = 0; r < number; r++) begin
+    while (position % 4 != banks[r % 4])
+      position++;
+    mask[position] = 1'b1;
+    position++;
+  end
+  return mask;
+endfunction
+
 function automatic void read_destinations(bit armed, longint count, int dest, int number);
   /*verilator unroll_disable*/
   for (int r = 0; r < number; r++)
@@ -530,6 +544,16 @@ task automatic stream_reads();
   end
 endtask
 
+// reads of slots 192 and up on every lane refuse every move read while on
+task automatic hold_moves(bit on);
+  stream_floor = on ? 192 : 0;
+  /*verilator unroll_disable*/
+  for (int j = 0; j < 4; j++)
+    stream_on[j] = on;
+  if (on)
+    tick(20);
+endtask
+
 // workload: sustained paths, read latency, fill rate, mixed traffic
 
 int path_windows [3] = '{64, 128, 192};
@@ -763,6 +787,70 @@ task automatic test_paths();
   readback(0, 256);
   send_read(1);
   send_read(3);
+  drain();
+
+  // two paths held by reads on every lane, the younger with twice the beats in each of its bank
+  // pairs, for two pairs of bank orders taken both ways. Once the reads stop the younger pairs go
+  // first until their counts meet the older ones, so the two paths end close together; serving
+  // the older path first would part them by 16 cycles.
+  /*verilator unroll_disable*/
+  for (int c = 0; c < 4; c++) begin
+    int orders [4][4] = '{'{0, 1, 2, 3}, '{3, 2, 1, 0}, '{1, 3, 0, 2}, '{3, 2, 0, 1}};
+    logic [63:0] older = bits_by_bank(orders[c], 4);
+    logic [63:0] younger = bits_by_bank(orders[c ^ 1], 8);
+    longint released;
+    longint gap;
+    /*verilator unroll_disable*/
+    for (int p = 0; p < 64; p++) begin
+      if (older[p])
+        put_fill_slot(64 + p);
+      if (younger[p])
+        put_fill_slot(128 + p);
+    end
+    drain();
+    hold_moves(1);
+    send_accept(seq, 64, 0, older, older);
+    send_accept(seq + 1, 128, 16, younger, younger);
+    tick(80);
+    if (free_edge[seq] >= 0)
+      fail("bench: the reads did not hold the older path");
+    hold_moves(0);
+    released = cyc;
+    wait_free(seq + 1);
+    gap = free_edge[seq + 1] - free_edge[seq];
+    $display("%0d INFO held paths: free reports %0d and %0d cycles after the reads stopped", cyc,
+             free_edge[seq] - released, free_edge[seq + 1] - released);
+    if (gap > 12)
+      fail($sformatf("free report of the younger path %0d cycles after the older one, which had fewer beats left",
+                     gap));
+    seq += 2;
+    drain();
+    readback(0, 24);
+    drain();
+  end
+
+  // a held path keeps its last descriptors queued, so the next accept waits on their
+  // destinations; the slot map entries must still carry the ranks of the waiting accept
+  /*verilator unroll_disable*/
+  for (int p = 0; p < 30; p++)
+    put_fill_slot(64 + p);
+  /*verilator unroll_disable*/
+  for (int p = 0; p < 8; p++)
+    put_fill_slot(128 + p);
+  drain();
+  hold_moves(1);
+  send_accept(seq, 64, 0, bits_range(0, 29), bits_range(0, 29));
+  send_accept(seq + 1, 128, 26, bits_range(0, 7), bits_range(0, 7));
+  tick(100);
+  if (free_edge[seq] >= 0)
+    fail("bench: the reads did not hold the 30-slot path");
+  hold_moves(0);
+  seq += 2;
+  /*verilator unroll_disable*/
+  for (int s = 0; s < 34; s++)
+    send_slot_read(s);
+  drain();
+  readback(0, 34);
   drain();
 endtask
 
@@ -1235,6 +1323,22 @@ task automatic test_packets();
     fail($sformatf("%0d parity reports for three bad fills", parity_reports - reports_before));
   readback(30, 12);
   drain();
+
+  // one bad fill at a time, in every bank, on local slots with bits 4 and 5 set and clear
+  begin
+    int parity_slots [8] = '{64, 189, 62, 195, 84, 169, 254, 3};
+    /*verilator unroll_disable*/
+    for (int i = 0; i < 8; i++) begin
+      reports_before = parity_reports;
+      put_fill(parity_slots[i], 7 - i, 1);
+      drain();
+      if (parity_reports != reports_before + 1)
+        fail($sformatf("%0d parity reports for a bad fill of slot %0d", parity_reports - reports_before,
+                       parity_slots[i]));
+      read_slot(parity_slots[i]);
+    end
+    drain();
+  end
 
   // refused accepts
   send_accept(50, 10, 11, 64'h3, 64'h3);
