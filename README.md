@@ -62,6 +62,14 @@ Open:
 - A move beat can be starved by attention reads on its bank for as long as
   they last (bench figure `starved_path_cycles`); the age limit in the bank
   arbiter is the planned change.
+- Two mutants of `kvc_bank` survive (28 of 30 caught, 20 of 20 in control
+  logic): `err_slot[4]` stuck in cycles without a parity error, which the top
+  never reads, and `data_move_q` not cleared by reset, which reloads the move
+  output register while `mvo_valid` stays cleared. No test at the ports can
+  see either.
+- `path16_cycles` is 32 on the bench's patterns, but 4 of 620 random 16-slot
+  patterns averaged about 32.2 cycles over five intervals (33 rounded up);
+  over 20 paths they settle at 32.0 to 32.2.
 
 ## Building and testing
 
