@@ -44,6 +44,12 @@ model = ["rtl/models/fakeram7_256x32.v"]
 name = "fakeregfile_128x64"
 model = ["rtl/models/fakeregfile_128x64.v"]
 
+# the arbiter does not use the beat's age yet; the age limit, a planned change to the arbiter, reads it
+[[allow]]
+what = "unread_input"
+names = ["mv_age"]
+reason = "the beat command carries its age from the first issue so that the planned age limit in the arbiter needs no new pin"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -8,7 +8,7 @@ export PLATFORM = asap7
 # the netlist comes from synthesis and enters the flow as 1_2_yosys.v, so these sources are not read
 export VERILOG_FILES = $(BANK_ROOT)/rtl/kvc_bank.sv
 export SDC_FILE = $(BANK_ROOT)/constraints/kvc_bank.layout.sdc
-export BANK_LAYOUT_SDC = $(SDC_FILE)
+export LAYOUT_SDC = $(SDC_FILE)
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -48,6 +48,9 @@ export POST_GLOBAL_PLACE_TCL = $(BANK_SCRIPTS)/bank_scan_stitch.tcl
 
 # tree: port budgets follow it, so timing repair waits for the constraints to be read again
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BANK_SCRIPTS)/bank_post_cts.tcl
+export POST_CTS_TCL = $(BANK_SCRIPTS)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
+
+# reports
+export SKIP_REPORT_METRICS = 1

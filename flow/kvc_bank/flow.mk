@@ -4,6 +4,9 @@ BANK_ROOT := $(abspath $(BANK_FLOW_DIR)/../..)
 ifeq ($(origin SYNTH_RUN),undefined)
 include $(BANK_ROOT)/tools/tools.mk
 endif
+ifeq ($(origin content_stamp),undefined)
+include $(BANK_ROOT)/flow/stamp.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -23,7 +26,9 @@ BANK_NETLIST = $(BANK_SYNTH)/kvc_bank.v
 .PHONY: bank-synth
 bank-synth: $(BANK_NETLIST)
 
-$(BANK_NETLIST): $(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT)
+$(eval $(call content_stamp,$(BANK_BUILD)/stamps/synth.md5,$(BANK_RTL) $(BANK_SDC) $(SYNTH_SCRIPT)))
+
+$(BANK_NETLIST): $(BANK_BUILD)/stamps/synth.md5
 	mkdir -p $(BANK_SYNTH) $(BANK_BUILD)/synth_units
 	cd $(BANK_ROOT) && $(SYNTH_RUN) -top kvc_bank -sdc $(BANK_SDC) -out $(BANK_SYNTH) \
 	  -macro_lib $(BANK_MACRO_LIB) $(BANK_RTL) > $(BANK_SYNTH)/synth.log 2>&1
@@ -48,10 +53,12 @@ done
 endef
 
 # the stock flow follows neither its settings nor the hooks, so a change to either starts it afresh
-BANK_HOOKS = $(addprefix $(BANK_ROOT)/flow/scripts/,bank_pins.tcl scan_swap.tcl bank_macros.tcl bank_pdn.tcl bank_scan_stitch.tcl bank_post_cts.tcl)
+BANK_HOOKS = $(addprefix $(BANK_ROOT)/flow/scripts/,bank_pins.tcl scan_swap.tcl bank_macros.tcl bank_pdn.tcl bank_scan_stitch.tcl post_cts.tcl)
 
-$(BANK_RESULTS)/1_2_yosys.v: $(BANK_NETLIST) $(BANK_ROOT)/constraints/kvc_bank.layout.sdc $(BANK_SDC) \
-                             $(BANK_ROOT)/$(BANK_FLOW_DIR)/config.mk $(BANK_HOOKS)
+$(eval $(call content_stamp,$(BANK_BUILD)/stamps/layout.md5,$(BANK_NETLIST) $(BANK_ROOT)/constraints/kvc_bank.layout.sdc \
+  $(BANK_SDC) $(BANK_ROOT)/$(BANK_FLOW_DIR)/config.mk $(BANK_HOOKS)))
+
+$(BANK_RESULTS)/1_2_yosys.v: $(BANK_BUILD)/stamps/layout.md5
 	rm -rf $(BANK_RESULTS) $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
 	mkdir -p $(BANK_RESULTS) $(BANK_WORK)/logs
 	cp $(BANK_NETLIST) $@
@@ -77,6 +84,33 @@ bank-place: bank-floorplan
 	cd $(BANK_ROOT) && QT_QPA_PLATFORM=offscreen BANK_DEF=$(BANK_RESULTS)/3_place.def \
 	  BANK_IMAGE=$(BANK_BUILD)/bank_place.png openroad -exit -no_init flow/scripts/bank_image.tcl \
 	  > $(BANK_WORK)/logs/image.log 2>&1
+
+# tree, global route, detailed route and the final database with its GDS; each stage's DEF for
+# the pictures and sign-off
+define bank_stage_report
+for mode in func shift; do \
+  cd $(BANK_ROOT) && BANK_RESULTS=$(BANK_RESULTS) BANK_STAGE=$(1) BANK_MODE=$$mode \
+    $(PNR_RUN) flow/scripts/bank_place_report.tcl > $(BANK_BUILD)/$(1).$$mode.txt 2>&1 || exit 1; \
+done
+grep -hE "^(mode|worst slack|tns)|utilization" $(BANK_BUILD)/$(1).func.txt $(BANK_BUILD)/$(1).shift.txt
+endef
+
+.PHONY: bank-cts bank-grt bank-route
+bank-cts: bank-floorplan
+	$(BANK_ORFS) cts
+	$(call bank_defs,4_cts)
+	$(call bank_stage_report,4_cts)
+
+bank-grt: bank-cts
+	$(BANK_ORFS) grt
+	$(call bank_defs,5_1_grt)
+	grep -hE "Total|overflow" $(BANK_WORK)/logs/asap7/kvc_bank/base/5_1_grt.log | tail -5
+
+bank-route: bank-grt
+	$(BANK_ORFS) finish
+	cd $(BANK_ROOT) && QT_QPA_PLATFORM=offscreen BANK_DEF=$(BANK_RESULTS)/6_final.def \
+	  BANK_IMAGE=$(BANK_BUILD)/bank_final.png openroad -exit -no_init flow/scripts/bank_image.tcl \
+	  > $(BANK_WORK)/logs/image_final.log 2>&1
 
 .PHONY: bank-clean
 bank-clean:
@@ -108,7 +142,7 @@ bank-equivalence:
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 
 .PHONY: bank-abstract
-bank-abstract:
+bank-abstract: bank-route
 	mkdir -p $(BANK_ABSTRACT)
 	grep -v set_driving_cell $(BANK_ROOT)/constraints/kvc_bank.func.sdc > $(BANK_ABSTRACT)/kvc_bank.abstract.sdc
 	for corner in SS TT FF; do \

@@ -1,13 +1,18 @@
 set corner $::env(BANK_CORNER)
 set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
-foreach group {AO INVBUF OA SEQ SIMPLE} {
-  read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_RVT_${corner}_nldm_*.lib*]] 0]
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO INVBUF OA SEQ SIMPLE} {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
+  }
 }
 read_liberty $lib_dir/fakeram_256x128.lib
-read_db $::env(BANK_RESULTS)/3_place.odb
+read_db $::env(BANK_RESULTS)/6_final.odb
+read_spef $::env(BANK_RESULTS)/6_final.spef
+
+# the arcs carry the routed tree, so the top can balance its registers against the partition's
+set ::clock_tree_built 1
 read_sdc $::env(BANK_ABSTRACT)/kvc_bank.abstract.sdc
-source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-estimate_parasitics -placement
+set_propagated_clock [all_clocks]
 
 # the top's tree delivers the clock at the pin, so no source latency goes into the arcs
 set_clock_latency -source 0 [all_clocks]

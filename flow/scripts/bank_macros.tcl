@@ -30,6 +30,9 @@ while {$step % $track} {
 }
 set y [expr {[$core yMin] + ($step - ([$core yMin] % $step)) % $step}]
 set east [$core xMax]
+
+# the pairs' backs keep a gap, since their M4 blockages break the spacing rule where they abut
+set gap [expr {round(1.0 * $dbu)}]
 foreach sub_bank [lsort -integer -decreasing [dict keys $pairs]] {
   set high [dict get $pairs $sub_bank high]
   set low [dict get $pairs $sub_bank low]
@@ -44,5 +47,5 @@ foreach sub_bank [lsort -integer -decreasing [dict keys $pairs]] {
   $low setOrient MY
   $low setLocation $x_low $y
   $low setPlacementStatus FIRM
-  set east $x_low
+  set east [expr {$x_low - $gap}]
 }

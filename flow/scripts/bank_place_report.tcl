@@ -4,12 +4,22 @@ foreach group {AO_RVT_SS_nldm_211120.lib.gz INVBUF_RVT_SS_nldm_220122.lib.gz OA_
   read_liberty $lib_dir/asap7sc7p5t_$group
 }
 read_liberty $lib_dir/fakeram_256x128.lib
-read_db $::env(BANK_RESULTS)/3_place.odb
+set stage 3_place
+if {[info exists ::env(BANK_STAGE)]} {
+  set stage $::env(BANK_STAGE)
+}
+read_db $::env(BANK_RESULTS)/$stage.odb
+
+# after the tree, port budgets count from its mean arrival
+set ::clock_tree_built [expr {$stage ne "3_place"}]
 read_sdc constraints/kvc_bank.$::env(BANK_MODE).sdc
+if {$::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
-puts "mode $::env(BANK_MODE), slow corner, placement parasitics"
+puts "mode $::env(BANK_MODE), slow corner, placement parasitics, $stage"
 report_worst_slack -max -digits 1
 report_tns -digits 1
 report_worst_slack -min -digits 1

@@ -28,8 +28,8 @@ proc scan_in_net {block name} {
   if {[llength $loads]} {
     return $net
   }
-  set own [odb::dbNet_create $block "${name}_chain"]
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  set own [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[string map {\[ _ \] {}} $name]_buffer"]
   set box [$bterm getBBox]
   $buffer setLocation [expr {[$box xMax] + 500}] [$box yMin]
   $buffer setPlacementStatus PLACED
@@ -51,9 +51,9 @@ proc scan_out_pin {block name} {
     }
   }
   $bterm disconnect
-  set own [odb::dbNet_create $block "${name}_chain"]
+  set own [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
   $bterm connect $own
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[string map {\[ _ \] {}} $name]_buffer"]
   set box [$bterm getBBox]
   $buffer setLocation [expr {[$box xMax] + 500}] [$box yMin]
   $buffer setPlacementStatus PLACED

@@ -15,7 +15,7 @@ if {[llength $flops] < [llength $chains]} {
 }
 
 proc port_buffer {block name location} {
-  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "${name}_buffer"]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] "[string map {\[ _ \] {}} $name]_buffer"]
   $buffer setLocation {*}$location
   $buffer setPlacementStatus PLACED
   return $buffer
@@ -34,7 +34,7 @@ proc chain_head {block name} {
   }
   set box [$bterm getBBox]
   set buffer [port_buffer $block $name [list [$box xMin] [expr {[$box yMax] + 1000}]]]
-  set chain [odb::dbNet_create $block "${name}_chain"]
+  set chain [odb::dbNet_create $block "[string map {\[ _ \] {}} $name]_chain"]
   [$buffer findITerm A] connect $net
   [$buffer findITerm Y] connect $chain
   return $chain
