@@ -25,3 +25,6 @@ EQUIV_PREPARE = $(TOOLS_DIR)/eqcheck/prepare.sh
 
 # every bench run of the top in the simulator, beside the sign-off command's runs in Verilator
 BENCH_SIM = $(PYTHON) $(TOOLS_DIR)/bench_sim.py
+
+# scan flush and the four-state check after reset, in the simulator
+SCAN_SIM = $(PYTHON) $(TOOLS_DIR)/scan_sim.py
