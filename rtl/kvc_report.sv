@@ -243,12 +243,22 @@ module kvc_report
   end
 
   always_ff @(posedge clk) begin
-    if (head_load) begin
+    if (!rst_n) begin
+      pkt_out_sop <= 1'b0;
+    end else if (head_load) begin
       if (spare_valid) begin
         pkt_out_sop <= spare_sop;
-        pkt_out_data <= spare_data;
       end else if (emit) begin
         pkt_out_sop <= word_index == 2'd0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (spare_valid) begin
+        pkt_out_data <= spare_data;
+      end else if (emit) begin
         pkt_out_data <= word;
       end
     end
