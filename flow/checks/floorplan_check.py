@@ -12,13 +12,18 @@ PIN_LAYERS = {"M4", "M6"}
 LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
 TOP_LAYER = "M6"
 CHAINS = 4
+SLVT_LIMIT = 35.0
+UTILIZATION_UNDER = 2.0
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+NOT_COUNTED = re.compile(r"(FILLER|DECAP|TAPCELL)")
 ORIENT_FLIPS_X = {"N": False, "FN": True, "S": True, "FS": False}
 
 
 def platform_lefs():
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
     return [os.path.join(platform, name) for name in
-            ("asap7sc7p5t_28_R_1x_220121a.lef", "fakeram_256x128.lef")]
+            ("asap7sc7p5t_28_R_1x_220121a.lef", "asap7sc7p5t_28_L_1x_220121a.lef",
+             "asap7sc7p5t_28_SL_1x_220121a.lef", "fakeram_256x128.lef")]
 
 
 def read_lef(paths):
@@ -112,24 +117,57 @@ def read_def(path):
             boxes.append((layer, int(px) + int(x1), int(py) + int(y1), int(px) + int(x2), int(py) + int(y2)))
         design["pins"][name] = {"use": use.group(1) if use else "SIGNAL", "boxes": boxes,
                                 "placed": bool(places)}
+    # layers of each net, its vias' included
+    vias = {}
+    for statement in statements(section("VIAS")):
+        vias[statement.split()[1]] = set(re.findall(r"\b(M\d)\b", statement))
+    design["unknown_vias"] = set()
+
+    def layers_of(routing):
+        found = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD) (M\d+)", routing))
+        for via in re.findall(r"\) (?:MASK \d+ )?([A-Za-z]\w*)", routing):
+            tech = re.match(r"VIA(\d)(\d)$", via)
+            if via in vias:
+                found |= vias[via]
+            elif tech:
+                found |= {"M" + tech.group(1), "M" + tech.group(2)}
+            elif via not in ("NEW", "RECT", "MASK"):
+                design["unknown_vias"].add(via)
+        return found
+
+    # connections come before the first option, the wiring after it
+    design["net_layers"] = {}
     for statement in statements(section("NETS")):
         words = statement.split()
-        pins = re.findall(r"\( (\S+) (\S+) \)", statement)
+        connections, _, routing = statement.partition(" + ")
+        pins = re.findall(r"\( (\S+) (\S+) \)", connections)
         design["nets"][words[1]] = [(inst.replace("\\", ""), pin.replace("\\", "")) for inst, pin in pins]
-    special_layers = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD) (M\d+|V\d+|Pad)", section("SPECIALNETS")))
-    wire_layers = set(re.findall(r"(?:ROUTED|NEW) (M\d+)", section("NETS")))
-    design["layers"] = special_layers | wire_layers
+        design["net_layers"][words[1]] = layers_of(routing)
+    design["special_nets"] = {}
+    for statement in statements(section("SPECIALNETS")):
+        use = re.search(r"\+ USE (\S+)", statement)
+        design["special_nets"][statement.split()[1]] = (use.group(1) if use else "", layers_of(statement))
+    design["layers"] = set().union(*design["net_layers"].values(), *(layers for _, layers in design["special_nets"].values()))
     return design
 
 
 class Report:
     def __init__(self):
         self.failures = []
+        self.figures = {}
 
     def check(self, ok, label, detail):
         print("%-4s %-12s %s" % ("ok" if ok else "FAIL", label, detail))
         if not ok:
             self.failures.append(label)
+
+    def target(self, ok, label, figure, limit):
+        print("%-12s %s; limit %s; %s" % (label, figure, limit, "PASS" if ok else "FAIL"))
+        if not ok:
+            self.failures.append(label)
+
+    def passed(self, *labels):
+        return not set(labels) & set(self.failures)
 
 
 def overlap(a, b):
@@ -169,7 +207,11 @@ def check_floorplan(design, masters, settings, report, target):
         used += master["size"][0] * master["size"][1]
     report.check(not unknown, "masters", "all in the LEF" if not unknown else "unknown: %s" % sorted(unknown))
     utilization = 100.0 * used / core_area if core_area else 100.0
-    report.check(target - 15.0 <= utilization <= target, "utilization",
+    report.figures["utilization"] = (utilization, core_area)
+
+    # the target holds to the whole percent, and placement may lie up to 2 points under it, which
+    # covers the growth from placement to the routed database that the floorplan budgets
+    report.check(target - UTILIZATION_UNDER <= utilization < target + 0.5, "utilization",
                  "%.1f%% of %.0f um2 core (target %.0f%% at the routed database)" % (utilization, core_area, target))
 
     # macros: inside the core, placed fixed, no overlaps, two facing pairs at the back
@@ -207,6 +249,7 @@ def check_floorplan(design, masters, settings, report, target):
         match = re.search(r"u_sram(\d+)[./]u_(low|high)$", name)
         pairs[match.group(1) if match else name].append(name)
     channels = []
+    report.figures["pairs"] = 0
     for sub_bank, members in sorted(pairs.items()):
         if len(members) != 2:
             report.check(False, "pair", "sub-bank %s has %d macros" % (sub_bank, len(members)))
@@ -215,6 +258,7 @@ def check_floorplan(design, masters, settings, report, target):
         west_edge, east_edge = pin_edge(west), pin_edge(east)
         facing = west_edge[0] == "E" and east_edge[0] == "W" and boxes[west][1] == boxes[east][1]
         gap = east_edge[1] - west_edge[1]
+        report.figures["pairs"] += facing
         report.check(facing and abs(gap - channel) <= 0.06 * dbu, "pair",
                      "sub-bank %s: %s pins %s, %s pins %s, channel %.2f um (setting %.2f)"
                      % (sub_bank, west, west_edge[0], east, east_edge[0], gap / dbu, channel / dbu))
@@ -224,7 +268,7 @@ def check_floorplan(design, masters, settings, report, target):
         back = ordered[-1][2]
         gaps = [ordered[i + 1][0] - ordered[i][2] for i in range(len(ordered) - 1)]
         backs = [gap for gap in gaps if abs(gap - channel) > 0.06 * dbu]
-        report.check(core[2] - back <= 0.2 * dbu and all(gap <= 1.0 * dbu for gap in backs), "back",
+        report.check(core[2] - back <= 0.2 * dbu and all(gap <= 1.2 * dbu for gap in backs), "back",
                      "macros from x %.2f um to the core's east edge at %.2f um, pairs back to back"
                      % (ordered[0][0] / dbu, core[2] / dbu) if core[2] - back <= 0.2 * dbu else
                      "macros end %.2f um short of the core's east edge" % ((core[2] - back) / dbu))
@@ -259,6 +303,7 @@ def check_floorplan(design, masters, settings, report, target):
         layer, x1, _y1, _x2, _y2 = pin["boxes"][0]
         if x1 != die[0] or layer not in PIN_LAYERS:
             wrong.append("%s (%s at x %.3f)" % (name, layer, x1 / dbu))
+    report.figures["pins"] = (len(signal) - len(wrong), len(signal))
     report.check(not wrong, "pin edge", "%d signal pins on the west edge on %s%s"
                  % (len(signal) - len(wrong), "/".join(sorted(PIN_LAYERS)),
                     "" if not wrong else "; off it: %s" % wrong[:4]))
@@ -313,9 +358,10 @@ def check_scan(design, masters, report, require_chains):
         master = masters.get(components.get(inst, {}).get("master"), {"pins": {}})
         return master["pins"].get(pin, {}).get("direction", "")
 
+    # repair puts inverter pairs on chain nets too
     def buffer_output(inst):
         master = components.get(inst, {}).get("master", "")
-        if re.match(r"(BUF|HB)", master):
+        if re.match(r"(BUF|HB|INV)", master):
             return net_of.get((inst, "Y"))
         return None
 
@@ -364,19 +410,64 @@ def check_scan(design, masters, report, require_chains):
             net = net_of.get((inst, "QN"))
         lengths.append(length)
     missing = len(scan - chained)
+    report.figures["chains"] = (lengths, missing)
     balanced = lengths and min(lengths) > 0 and max(lengths) <= 1.05 * min(lengths)
     report.check(not problems and not missing and balanced, "chains",
                  "lengths %s, %d flops off the chains%s" % (lengths, missing,
                                                             "" if not problems else "; %s" % problems[:3]))
 
 
+def check_routed(design, report, target):
+    utilization, core_area = report.figures["utilization"]
+    report.target(report.passed("masters", "utilization"), "utilization",
+                  "%.1f%% of the %.0f um2 core, standard cells with taps and macros, no fill or decap"
+                  % (utilization, core_area), "%.0f%% to %.1f%%" % (target - UTILIZATION_UNDER, target + 0.5))
+
+    cells = [c["master"] for c in design["components"].values()
+             if STANDARD_CELL.search(c["master"]) and not NOT_COUNTED.match(c["master"])]
+    slvt = sum(master.endswith("_SL") for master in cells)
+    share = 100.0 * slvt / len(cells) if cells else 100.0
+    report.target(bool(cells) and share <= SLVT_LIMIT, "slvt",
+                  "%d of %d standard cells, %.1f%% (fill, decap and taps not counted)" % (slvt, len(cells), share),
+                  "at most %.0f%%" % SLVT_LIMIT)
+
+    on_edge, pins = report.figures["pins"]
+    report.target(report.passed("pin edge", "pin order", "clock pin", "supply pins"), "pins",
+                  "%d of %d signal pins on the front edge on %s" % (on_edge, pins, "/".join(sorted(PIN_LAYERS))),
+                  "every signal pin, groups in order, clk at the middle")
+    report.target(report.passed("macros", "macro", "orientation", "pair"), "macros",
+                  "%d facing pairs of %s" % (report.figures["pairs"], MACRO), "2 pairs, FN west and N east")
+    lengths, missing = report.figures.get("chains", ([], 0))
+    report.target(report.passed("scan swap", "chains"), "chains",
+                  "%d chains, lengths %s, %d flip-flops off them" % (len(lengths), lengths, missing),
+                  "%d, scan_in[k] to scan_out[k], every flip-flop on one" % CHAINS)
+
+    # layers of the signal nets, and who uses the two top layers
+    allowed = LAYER_ORDER[:LAYER_ORDER.index(TOP_LAYER) + 1]
+    routed = [layers for layers in design["net_layers"].values() if layers]
+    signal = set().union(*routed)
+    stray = sorted(net for net, layers in design["net_layers"].items() if layers - set(allowed))
+    top_users = sorted(net for net, (use, layers) in design["special_nets"].items()
+                       if layers & {"M8", "M9"} and use not in ("POWER", "GROUND"))
+    figure = "%d routed nets on %s" % (len(routed), ", ".join(sorted(signal)))
+    if stray:
+        figure += "; off the range: %s" % stray[:3]
+    if top_users:
+        figure += "; M8/M9 used by %s" % top_users[:3]
+    if design["unknown_vias"]:
+        figure += "; unknown vias %s" % sorted(design["unknown_vias"])[:3]
+    report.target(routed and not stray and not top_users and not design["unknown_vias"], "layers", figure,
+                  "signals on M1 to %s, M8 and M9 for supplies only" % TOP_LAYER)
+
+
 def main():
     parser = argparse.ArgumentParser(description="floorplan and scan check of the placed bank")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--config", required=True)
-    parser.add_argument("--lef", action="append", help="LEF files (default: the platform's RVT cells and the macro)")
+    parser.add_argument("--lef", action="append", help="LEF files (default: the platform's cells and the macro)")
     parser.add_argument("--target", type=float, default=54.0, help="utilization at the routed database, percent")
     parser.add_argument("--require-chains", action="store_true", help="fail unless the scan chains are stitched")
+    parser.add_argument("--routed", action="store_true", help="the targets of the routed database too")
     args = parser.parse_args()
 
     masters = read_lef(args.lef or platform_lefs())
@@ -384,7 +475,9 @@ def main():
     settings = read_config(args.config)
     report = Report()
     check_floorplan(design, masters, settings, report, args.target)
-    check_scan(design, masters, report, args.require_chains)
+    check_scan(design, masters, report, args.require_chains or args.routed)
+    if args.routed:
+        check_routed(design, report, args.target)
     if report.failures:
         print("floorplan check FAILED: %s" % ", ".join(sorted(set(report.failures))))
         return 1

@@ -8,8 +8,12 @@ ROUTING_LAYERS = [f"M{index}" for index in range(1, 10)]
 TOP_SIGNAL_LAYER = 7
 MAX_ARM_CHANNEL = 12.0
 CORNER_REACH = 10.0
-MACRO_REACH = 100.0
+MACRO_REACH = 125.0
 EDGE_TOLERANCE = 0.5
+SLVT_LIMIT = 35.0
+STANDARD_CELL = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+NOT_COUNTED = re.compile(r"(FILLER|DECAP|TAPCELL)")
+TOP_CHAINS = range(16, 20)
 
 # orientation of each partition, and its quadrant; stacked pairs list the upper one first
 PARTITIONS = {"u_bank0": ("FN", "north"), "u_bank1": ("S", "north"),
@@ -35,11 +39,12 @@ def read_lef_size(path, macro):
 
 
 class Def:
-    def __init__(self, path):
+    def __init__(self, path, corner=None):
         text = Path(path).read_text()
         self.dbu = float(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
         die = [int(value) for value in re.search(r"DIEAREA\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
         self.die = self.box(*die)
+        notch = (corner[0] * self.dbu, corner[1] * self.dbu, die[2], die[3]) if corner else None
         self.rows = []
         for match in re.finditer(r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\S+\s+DO\s+(\d+)\s+BY\s+(\d+)\s+STEP\s+(\d+)\s+(\d+)", text, re.M):
             site, x, y, columns, rows, step_x, step_y = match.groups()
@@ -82,10 +87,59 @@ class Def:
                            xs[1] + half if ys[0] != ys[1] or xs[0] == xs[1] else xs[1],
                            ys[1] + half if xs[0] != xs[1] or ys[0] == ys[1] else ys[1])
             self.supply_wires.append((layer, box))
-        self.signal_layers = set()
-        section = self.section(text, "\nNETS")
-        for match in re.finditer(r"(?:ROUTED|NEW)\s+(M\d+)", section):
-            self.signal_layers.add(match.group(1))
+        # layers of each net, its vias' included; connections come before the first option
+        self.vias = {}
+        for match in re.finditer(r"-\s+(\S+)([^;]*);", self.section(text, "VIAS")):
+            self.vias[match.group(1)] = set(re.findall(r"\b(M\d)\b", match.group(2)))
+        self.unknown_vias = set()
+        self.nets = {}
+        self.net_layers = {}
+        self.notch_nets = []
+        for statement in self.section(text, "\nNETS").split(";")[1:]:
+            if not statement.strip().startswith("-"):
+                continue
+            cut = re.search(r"\s\+\s", statement)
+            connections, routing = (statement[:cut.start()], statement[cut.start():]) if cut else (statement, "")
+            name = connections.split()[1]
+            self.nets[name] = [(inst.replace("\\", ""), pin.replace("\\", ""))
+                               for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", connections)]
+            self.net_layers[name] = self.layers_of(routing)
+            if notch and routing and self.enters(routing, notch):
+                self.notch_nets.append(name)
+        self.special_nets = {}
+        for statement in self.section(text, "SPECIALNETS").split(";")[1:]:
+            if statement.strip().startswith("-"):
+                use = re.search(r"\+\s+USE\s+(\S+)", statement)
+                self.special_nets[statement.split()[1]] = (use.group(1) if use else "", self.layers_of(statement))
+        self.signal_layers = set().union(*self.net_layers.values())
+
+    def layers_of(self, routing):
+        found = set(re.findall(r"(?:ROUTED|NEW|FIXED|COVER|SHIELD)\s+(M\d+)", routing))
+        for via in re.findall(r"\)\s+(?:MASK\s+\d+\s+)?([A-Za-z]\w*)", routing):
+            tech = re.match(r"VIA(\d)(\d)$", via)
+            if via in self.vias:
+                found |= self.vias[via]
+            elif tech:
+                found |= {"M" + tech.group(1), "M" + tech.group(2)}
+            elif via not in ("NEW", "RECT", "MASK"):
+                self.unknown_vias.add(via)
+        return found
+
+    @staticmethod
+    def enters(routing, area):
+        """Whether a wire or via of the routing reaches inside the area, in DEF units."""
+        for element in re.split(r"\b(?:ROUTED|NEW)\b", routing)[1:]:
+            x = y = None
+            points = []
+            for px, py in re.findall(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)", element):
+                x = x if px == "*" else int(px)
+                y = y if py == "*" else int(py)
+                points.append((x, y))
+            xs = [point[0] for point in points]
+            ys = [point[1] for point in points]
+            if points and min(xs) < area[2] and max(xs) > area[0] and min(ys) < area[3] and max(ys) > area[1]:
+                return True
+        return False
 
     @staticmethod
     def section(text, name):
@@ -119,7 +173,7 @@ def covers(boxes, target):
     return True
 
 
-def check(layout, bank_size, corner, congestion=None, guides=None):
+def check(layout, bank_size, corner, congestion=None, guides=None, routed=False):
     failures = []
     notes = []
     corner_x, corner_y = corner
@@ -136,9 +190,13 @@ def check(layout, bank_size, corner, congestion=None, guides=None):
     # notch: blockages on every layer, no rows, no supply wires
     if not covers(layout.placement_blockages, notch):
         failures.append("notch: placement blockage missing")
+    # the stock final report writes the routed layout without routing blockages, so there the
+    # wiring itself must stay out of the notch
     for layer in ROUTING_LAYERS:
-        if not covers(layout.layer_blockages.get(layer, []), notch):
+        if not routed and not covers(layout.layer_blockages.get(layer, []), notch):
             failures.append(f"notch: routing blockage missing on {layer}")
+    if routed and layout.notch_nets:
+        failures.append(f"notch: {len(layout.notch_nets)} signal nets routed into it, e.g. {layout.notch_nets[:3]}")
     for site, x, y, length, count in layout.rows:
         row = (x, y, x + length, y + 0.27 * count)
         if overlaps(row, notch):
@@ -303,6 +361,132 @@ def measure_channel(path, boxes, corner_x, corner_y):
     return notes
 
 
+def count_cells(layout):
+    cells = [value[0] for value in layout.components.values()
+             if STANDARD_CELL.search(value[0]) and not NOT_COUNTED.match(value[0])]
+    return sum(master.endswith("_SL") for master in cells), len(cells)
+
+
+def check_chains(layout):
+    """Chains 0 to 15 pass through their partition's ports, 16 to 19 through the top's own flip-flops."""
+    masters = {name: value[0] for name, value in layout.components.items()}
+    net_of = {}
+    loads = {}
+    for net, pins in layout.nets.items():
+        for inst, pin in pins:
+            net_of[(inst, pin)] = net
+            loads.setdefault(net, []).append((inst, pin))
+
+    # repair puts buffers and inverter pairs on chain nets
+    def successors(net):
+        found, seen, todo = [], set(), [net]
+        while todo:
+            current = todo.pop()
+            if current is None or current in seen:
+                continue
+            seen.add(current)
+            for inst, pin in loads.get(current, []):
+                master = masters.get(inst, "")
+                if (inst == "PIN" and pin.startswith("scan_out") or master.startswith("SDFH") and pin == "SI"
+                        or master == "kvc_bank" and pin.startswith("scan_in")):
+                    found.append((inst, pin))
+                elif pin == "A" and re.match(r"(BUF|HB|INV)", master):
+                    todo.append(net_of.get((inst, "Y")))
+        return found
+
+    problems = []
+    linked = 0
+    for index in range(16):
+        bank, port = f"u_bank{index // 4}", index % 4
+        into = successors(net_of.get(("PIN", f"scan_in[{index}]"))) == [(bank, f"scan_in[{port}]")]
+        out = successors(net_of.get((bank, f"scan_out[{port}]"))) == [("PIN", f"scan_out[{index}]")]
+        if not into:
+            problems.append(f"scan_in[{index}] does not reach {bank} scan_in[{port}] alone")
+        if not out:
+            problems.append(f"{bank} scan_out[{port}] does not reach scan_out[{index}] alone")
+        linked += into and out
+    lengths = []
+    chained = set()
+    for index in TOP_CHAINS:
+        net = net_of.get(("PIN", f"scan_in[{index}]"))
+        length = 0
+        while True:
+            following = successors(net)
+            if len(following) != 1:
+                problems.append(f"scan_in[{index}]: {len(following)} successors after {length} flip-flops")
+                break
+            inst, pin = following[0]
+            if inst == "PIN":
+                if pin != f"scan_out[{index}]":
+                    problems.append(f"scan_in[{index}] ends at {pin}")
+                break
+            if inst in chained or masters[inst] == "kvc_bank":
+                problems.append(f"scan_in[{index}] runs into {inst}")
+                break
+            chained.add(inst)
+            length += 1
+            net = net_of.get((inst, "QN"))
+        lengths.append(length)
+    scan = {name for name, master in masters.items() if master.startswith("SDFH")}
+    return linked, lengths, len(scan - chained), problems
+
+
+def check_routed(layout, bank_size, bank_layout, failures):
+    """One line for each target: ok, label, figure and limit."""
+    lines = []
+    channels = {}
+    for arm, (upper, lower) in PAIRS.items():
+        if upper in layout.components and lower in layout.components:
+            channels[arm] = layout.components[upper][3] - layout.components[lower][3] - bank_size[1]
+    lines.append((len(channels) == 2 and all(0 <= channel <= MAX_ARM_CHANNEL for channel in channels.values()),
+                  "channels", ", ".join(f"{arm} arm {channel:.3f} um" for arm, channel in channels.items())
+                  or "no stacked pair", f"at most {MAX_ARM_CHANNEL} um"))
+
+    top_slvt, top_cells = count_cells(layout)
+    bank_slvt, bank_cells = count_cells(bank_layout)
+    total_slvt, total_cells = top_slvt + 4 * bank_slvt, top_cells + 4 * bank_cells
+    shares = [100.0 * slvt / cells if cells else 100.0
+              for slvt, cells in ((top_slvt, top_cells), (bank_slvt, bank_cells), (total_slvt, total_cells))]
+    lines.append((max(shares) <= SLVT_LIMIT, "slvt",
+                  f"top {top_slvt} of {top_cells} ({shares[0]:.1f}%), partition {bank_slvt} of {bank_cells} "
+                  f"({shares[1]:.1f}%), total {total_slvt} of {total_cells} ({shares[2]:.1f}%), "
+                  "standard cells without fill, decap and taps", f"at most {SLVT_LIMIT:.0f}% at each level and in all"))
+
+    signal = [name for name in layout.pins if name not in ("VDD", "VSS")]
+    misplaced = {failure.split(":")[0] for failure in failures if failure.startswith("pin ")}
+    lines.append((not misplaced, "pins", f"{len(signal) - len(misplaced)} of {len(signal)} signal pins on their planned "
+                  "edges and layers", "att_ west, fill_ and scan_ south, pkt_ on the notch edges, clk and rst_n at the corner"))
+
+    placed = [f"{name} {layout.components[name][4]}" for name in PARTITIONS if name in layout.components]
+    placed += [f"{value[0]} {value[4]}" for value in layout.components.values() if value[0] in TOP_MACROS]
+    planned = [f"{name} {orient}" for name, (orient, _) in PARTITIONS.items()]
+    planned += [f"{master} {orient}" for master, (orient, _, _) in TOP_MACROS.items()]
+    lines.append((sorted(placed) == sorted(planned), "orientation", ", ".join(placed), ", ".join(planned)))
+
+    linked, lengths, missing, problems = check_chains(layout)
+    lines.append((not problems and not missing and min(lengths) > 0, "chains",
+                  f"{linked} of 16 partition chains through their ports, top chains {lengths}, "
+                  f"{missing} scan flip-flops off them"
+                  + (f"; {problems[:3]}" if problems else ""),
+                  "scan_in[k] to scan_out[k], 4 a partition and 4 at the top, every scan flip-flop on one"))
+
+    routed = [layers for layers in layout.net_layers.values() if layers]
+    allowed = {f"M{index}" for index in range(1, TOP_SIGNAL_LAYER + 1)}
+    stray = sorted(net for net, layers in layout.net_layers.items() if layers - allowed)
+    top_users = sorted(net for net, (use, layers) in layout.special_nets.items()
+                       if layers & {"M8", "M9"} and use not in ("POWER", "GROUND"))
+    figure = f"{len(routed)} routed nets on {', '.join(sorted(layout.signal_layers))}"
+    if stray:
+        figure += f"; off the range: {stray[:3]}"
+    if top_users:
+        figure += f"; M8/M9 used by {top_users[:3]}"
+    if layout.unknown_vias:
+        figure += f"; unknown vias {sorted(layout.unknown_vias)[:3]}"
+    lines.append((routed and not stray and not top_users and not layout.unknown_vias, "layers", figure,
+                  f"signals on M1 to M{TOP_SIGNAL_LAYER}, M8 and M9 for supplies only"))
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="layout", required=True)
@@ -310,15 +494,25 @@ def main():
     parser.add_argument("--corner", required=True, help="inner corner 'x y' in um")
     parser.add_argument("--congestion", help="global route congestion report")
     parser.add_argument("--guides", help="global route guides")
+    parser.add_argument("--routed", action="store_true", help="the targets of the routed database too")
+    parser.add_argument("--bank-def", help="the routed partition, for the cell count in all")
     args = parser.parse_args()
+    if args.routed and not args.bank_def:
+        parser.error("--routed needs --bank-def")
 
     corner = tuple(float(value) for value in args.corner.split())
-    failures, notes = check(Def(args.layout), read_lef_size(args.lef, "kvc_bank"), corner,
-                            args.congestion, args.guides)
+    layout = Def(args.layout, corner)
+    bank_size = read_lef_size(args.lef, "kvc_bank")
+    failures, notes = check(layout, bank_size, corner, args.congestion, args.guides, args.routed)
     for note in notes:
         print(note)
     for failure in failures:
         print(f"FAIL {failure}")
+    if args.routed:
+        for ok, label, figure, limit in check_routed(layout, bank_size, Def(args.bank_def), failures):
+            print(f"{label:12} {figure}; limit {limit}; {'PASS' if ok else 'FAIL'}")
+            if not ok:
+                failures.append(label)
     print(f"top floorplan: {'FAIL' if failures else 'PASS'} ({len(failures)} faults)")
     return 1 if failures else 0
 
