@@ -35,6 +35,7 @@ sdc = ["constraints/kvc_top.shift.sdc"]
 [[macro]]
 name = "kvc_bank"
 lef = "$bank_views/kvc_bank.lef"
+gds = "$bank_views/kvc_bank.gds"
 lib = { slow = "$bank_views/kvc_bank_ss.lib", typical = "$bank_views/kvc_bank_tt.lib", fast = "$bank_views/kvc_bank_ff.lib" }
 
 [[macro]]

@@ -56,7 +56,7 @@ endef
 BANK_HOOKS = $(addprefix $(BANK_ROOT)/flow/scripts/,bank_pins.tcl scan_swap.tcl bank_macros.tcl bank_pdn.tcl bank_scan_stitch.tcl post_cts.tcl)
 
 $(eval $(call content_stamp,$(BANK_BUILD)/stamps/layout.md5,$(BANK_NETLIST) $(BANK_ROOT)/constraints/kvc_bank.layout.sdc \
-  $(BANK_SDC) $(BANK_ROOT)/$(BANK_FLOW_DIR)/config.mk $(BANK_HOOKS)))
+  $(BANK_SDC) $(BANK_ROOT)/$(BANK_FLOW_DIR)/config.mk $(BANK_HOOKS) $(BANK_ROOT)/tools/tools.mk))
 
 $(BANK_RESULTS)/1_2_yosys.v: $(BANK_BUILD)/stamps/layout.md5
 	rm -rf $(BANK_RESULTS) $(BANK_WORK)/logs $(BANK_WORK)/reports $(BANK_WORK)/objects
@@ -96,7 +96,7 @@ grep -hE "^(mode|worst slack|tns)|utilization" $(BANK_BUILD)/$(1).func.txt $(BAN
 endef
 
 .PHONY: bank-cts bank-grt bank-route
-bank-cts: bank-floorplan
+bank-cts: bank-place
 	$(BANK_ORFS) cts
 	$(call bank_defs,4_cts)
 	$(call bank_stage_report,4_cts)

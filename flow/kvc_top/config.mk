@@ -14,9 +14,16 @@ export SDC_FILE = $(top_root)/constraints/kvc_top.layout.sdc
 export ADDITIONAL_LEFS = $(TOP_BANK_VIEWS)/kvc_bank.lef \
 	$(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
 	$(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
-export ADDITIONAL_LIBS = $(TOP_BANK_VIEWS)/kvc_bank_ss.lib \
-	$(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
+TOP_MACRO_LIB_FILES = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib \
 	$(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(TOP_BANK_VIEWS)/kvc_bank_ss.lib $(TOP_MACRO_LIB_FILES)
+export ADDITIONAL_GDS = $(TOP_BANK_VIEWS)/kvc_bank.gds
+export GDS_ALLOW_EMPTY = fake.*
+
+# corners: slow for setup, fast for hold, each with the partition's own view
+export CORNERS = WC BC
+export WC_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/kvc_bank_ss.lib $(TOP_MACRO_LIB_FILES)
+export BC_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TOP_BANK_VIEWS)/kvc_bank_ff.lib $(TOP_MACRO_LIB_FILES)
 
 # floorplan: the die is the bounding box of the L, and the notch lies north-east of the inner corner
 include $(top_root)/flow/kvc_top/outline.mk
@@ -36,6 +43,17 @@ export PDN_TCL = $(top_root)/flow/scripts/top_pdn.tcl
 export PLACE_DENSITY = 0.45
 export POST_GLOBAL_PLACE_TCL = $(top_root)/flow/scripts/top_scan_stitch.tcl
 
+# tree: port budgets follow it, so timing repair waits for the constraints to be read again
+export SKIP_CTS_REPAIR_TIMING = 1
+export LAYOUT_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(top_root)/flow/scripts/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+export SETUP_SLACK_MARGIN = 0
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# final report: the mesh layers have no resistance in the platform
+export PRE_FINAL_REPORT_TCL = $(top_root)/flow/scripts/top_final_rc.tcl
+export SKIP_REPORT_METRICS = 1

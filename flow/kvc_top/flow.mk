@@ -4,6 +4,9 @@ TOP_ROOT := $(abspath $(TOP_FLOW_DIR)/../..)
 ifeq ($(origin SYNTH_RUN),undefined)
 include $(TOP_ROOT)/tools/tools.mk
 endif
+ifeq ($(origin content_stamp),undefined)
+include $(TOP_ROOT)/flow/stamp.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -27,9 +30,13 @@ TOP_BANK_LEF = $(TOP_BANK_VIEWS)/kvc_bank.lef
 TOP_MACRO_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
                  $(TOP_BANK_VIEWS)/kvc_bank_ss.lib
 
-$(TOP_BUILD)/bank_views/kvc_bank.lef: $(wildcard $(TOP_BANK_ABSTRACT)/kvc_bank.lef $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib)
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/bank_views.md5,$(wildcard $(TOP_BANK_ABSTRACT)/kvc_bank.lef \
+  $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(TOP_ROOT)/build/bank_flow/orfs/results/asap7/kvc_bank/base/6_final.gds)))
+
+$(TOP_BUILD)/bank_views/kvc_bank.lef: $(TOP_BUILD)/stamps/bank_views.md5
 	mkdir -p $(dir $@)
 	cp $(TOP_BANK_ABSTRACT)/kvc_bank.lef $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(dir $@)
+	cp $(TOP_ROOT)/build/bank_flow/orfs/results/asap7/kvc_bank/base/6_final.gds $(dir $@)kvc_bank.gds
 
 $(TOP_BUILD)/placeholder/kvc_bank.lef: $(TOP_ROOT)/flow/scripts/top_bank_placeholder.py $(TOP_ROOT)/rtl/kvc_bank.sv
 	cd $(TOP_ROOT) && $(PYTHON) flow/scripts/top_bank_placeholder.py --rtl rtl/kvc_bank.sv --out $(TOP_BUILD)/placeholder
@@ -44,7 +51,9 @@ TOP_NETLIST = $(TOP_SYNTH)/kvc_top.v
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-$(TOP_NETLIST): $(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LEF)
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LEF)))
+
+$(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.md5
 	mkdir -p $(TOP_SYNTH)
 	cd $(TOP_ROOT) && $(SYNTH_RUN) -top kvc_top -sdc $(TOP_SDC) -out $(TOP_SYNTH) -blackbox kvc_bank \
 	  $(addprefix -macro_lib ,$(TOP_MACRO_LIBS)) $(TOP_RTL) > $(TOP_SYNTH)/synth.log 2>&1
@@ -55,7 +64,7 @@ TOP_WORK = $(TOP_BUILD)/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kvc_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/kvc_top/base
 TOP_ORFS = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(TOP_ROOT)/$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) $(PNR_FLOW_VARS) \
+  DESIGN_CONFIG=$(TOP_ROOT)/$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) $(TOP_PNR_FLOW_VARS) \
   TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) \
   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
@@ -68,10 +77,13 @@ done
 endef
 
 # the stock flow follows neither its configuration nor the hooks: a change to either starts it afresh
-TOP_FLOW_INPUTS = $(TOP_NETLIST) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
-                  $(wildcard $(TOP_ROOT)/flow/scripts/top_*.tcl) $(TOP_ROOT)/flow/scripts/scan_swap.tcl
+TOP_FLOW_INPUTS = $(TOP_NETLIST) $(addprefix $(TOP_ROOT)/tools/,tools.mk top_pre_grt.tcl) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_BANK_VIEWS)/,kvc_bank_ss.lib kvc_bank_ff.lib) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
+                  $(addprefix $(TOP_ROOT)/flow/scripts/,top_floorplan.tcl top_macros.tcl top_pdn.tcl top_scan_stitch.tcl \
+                    top_final_rc.tcl scan_swap.tcl post_cts.tcl)
 
-$(TOP_RESULTS)/1_2_yosys.v: $(TOP_FLOW_INPUTS)
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/layout.md5,$(TOP_FLOW_INPUTS)))
+
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_BUILD)/stamps/layout.md5
 	rm -rf $(TOP_RESULTS) $(TOP_WORK)/logs $(TOP_WORK)/reports $(TOP_WORK)/objects
 	mkdir -p $(TOP_RESULTS) $(TOP_LOGS)
 	cp $(TOP_NETLIST) $@
@@ -89,21 +101,21 @@ TOP_IR_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/N
 
 .PHONY: top-place
 top-place: top-floorplan
-	$(TOP_ORFS) place place_repair_timing
-	$(call top_defs,3_3_place_gp 3_4_place_resized 3_place 3_6_place_repair_timing)
+	$(TOP_ORFS) place
+	$(call top_defs,3_3_place_gp 3_4_place_resized 3_place)
 	cd $(TOP_ROOT) && TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_BUILD)/reports TOP_MACRO_LIBS="$(TOP_MACRO_LIBS)" \
 	  $(PNR_RUN) flow/scripts/top_place_report.tcl > $(TOP_LOGS)/place_report.log 2>&1
 	cd $(TOP_ROOT) && TOP_RESULTS=$(TOP_RESULTS) TOP_REPORTS=$(TOP_BUILD)/reports \
 	  TOP_MACRO_LIBS="$(TOP_IR_LIBS)" TOP_INNER_CORNER="$(TOP_INNER_CORNER)" \
 	  $(PNR_RUN) flow/scripts/top_ir_report.tcl > $(TOP_LOGS)/ir_report.log 2>&1
-	grep -E "^Net|Worstcase IR drop|Percentage" $(TOP_LOGS)/ir_report.log >> $(TOP_BUILD)/reports/summary.txt
-	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_6_place_repair_timing.def \
+	grep -E "^Net|Worstcase IR drop|Percentage" $(TOP_LOGS)/ir_report.log >> $(TOP_BUILD)/reports/3_place.summary.txt
+	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/3_place.def \
 	  TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_IMAGE=$(TOP_BUILD)/top_place.png \
 	  openroad -exit -no_init flow/scripts/top_image.tcl > $(TOP_LOGS)/image.log 2>&1
-	cat $(TOP_BUILD)/reports/summary.txt
+	cat $(TOP_BUILD)/reports/3_place.summary.txt
 
 # floorplan check on the latest layout, with the route estimate where placement has made one
-TOP_CHECK_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/3_6_place_repair_timing.def $(TOP_RESULTS)/2_floorplan.def))
+TOP_CHECK_DEF ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.def $(TOP_RESULTS)/2_floorplan.def))
 TOP_CHECK_ROUTE = $(if $(wildcard $(TOP_BUILD)/reports/route.guide), \
   --congestion $(TOP_BUILD)/reports/congestion.rpt --guides $(TOP_BUILD)/reports/route.guide)
 
@@ -113,9 +125,26 @@ top-check:
 	  --lef $(TOP_BANK_LEF) --corner "$(TOP_INNER_CORNER)" $(TOP_CHECK_ROUTE)
 
 # early sign-off: the placed layout where there is one, else the netlist
-TOP_EARLY_INPUT ?= $(firstword $(wildcard $(TOP_RESULTS)/3_6_place_repair_timing.def) $(TOP_NETLIST))
+TOP_EARLY_INPUT ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.def) $(TOP_NETLIST))
 
 .PHONY: top-early
 top-early: $(TOP_NETLIST)
 	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/kvc_top.toml -D bank_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_BANK_VIEWS)) \
 	  --early $(TOP_EARLY_INPUT) --out build/top_flow/early
+
+# tree, global route, detailed route and the final database with its GDS
+.PHONY: top-cts top-grt top-route
+top-cts: top-place
+	$(TOP_ORFS) cts
+	$(call top_defs,4_cts)
+
+top-grt: top-cts
+	$(TOP_ORFS) grt
+	$(call top_defs,5_1_grt)
+	grep -hE "overflow|Clock clk slack" $(TOP_LOGS)/5_1_grt.log | tail -4
+
+top-route: top-grt
+	$(TOP_ORFS) finish
+	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/6_final.def \
+	  TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_IMAGE=$(TOP_BUILD)/top_final.png \
+	  openroad -exit -no_init flow/scripts/top_image.tcl > $(TOP_LOGS)/image_final.log 2>&1

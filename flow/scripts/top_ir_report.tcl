@@ -9,7 +9,7 @@ foreach flavour {RVT LVT SLVT} {
 foreach lib $::env(TOP_MACRO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(TOP_RESULTS)/3_6_place_repair_timing.odb
+read_db $::env(TOP_RESULTS)/3_place.odb
 read_sdc constraints/kvc_top.func.sdc
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 

@@ -9,18 +9,28 @@ foreach flavour {RVT LVT SLVT} {
 foreach lib $::env(TOP_MACRO_LIBS) {
   read_liberty $lib
 }
-read_db $::env(TOP_RESULTS)/3_6_place_repair_timing.odb
+set stage 3_place
+if {[info exists ::env(TOP_STAGE)]} {
+  set stage $::env(TOP_STAGE)
+}
+read_db $::env(TOP_RESULTS)/$stage.odb
 source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
 estimate_parasitics -placement
 
+# after the tree, port budgets count from its mean arrival
+set ::clock_tree_built [string match {[456]_*} $stage]
+
 set reports $::env(TOP_REPORTS)
 file mkdir $reports
-set summary [open $reports/summary.txt w]
+set summary [open $reports/$stage.summary.txt w]
 
 # timing at the slow corner, both modes
 foreach mode {func shift} {
   read_sdc constraints/kvc_top.$mode.sdc
-  set file $reports/place_timing.$mode.txt
+  if {$::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+  }
+  set file $reports/$stage.$mode.txt
   set setup [expr {1e12 * [sta::worst_slack_cmd max]}]
   set total [expr {1e12 * [sta::total_negative_slack_cmd max]}]
   set hold [expr {1e12 * [sta::worst_slack_cmd min]}]
