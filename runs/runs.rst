@@ -3,9 +3,11 @@ Runs
 
 Every run that decided something, in order. Timing is at the slow corner
 (SS) in mission mode with 5% OCV and 30 ps setup uncertainty, ideal clocks
-and placement parasitics until the clock tree is built. Hold is at SS until
-the fast corner is timed. Overflow counts global-route gcells over capacity.
-DRC counts wait for detailed routing.
+and placement parasitics until the clock tree is built, and the sign-off
+command's figures (extracted parasitics, every corner) once a level is
+routed. Hold is at SS until the fast corner is timed, and then the worst of
+all corners. Overflow counts global-route gcells over capacity, and DRC the
+router's violations.
 
 .. list-table::
    :header-rows: 1
@@ -65,6 +67,25 @@ DRC counts wait for detailed routing.
      - 120 gcells
      - not run
      - 72,156 placed cells
+
+   * - ``kvc_bank``, first route (:doc:`bank_first_route`)
+     - sign-off, FAIL
+     - before 46c0f9b
+     - +111.7
+     - 0
+     - -10.4
+     - 2 gcells
+     - 1
+     - 10,893 cells, 54.3%
+   * - ``kvc_bank``, second route (:doc:`bank_first_route`)
+     - sign-off, PASS
+     - 46c0f9b
+     - +113.5
+     - 0
+     - +8.5
+     - 5 gcells
+     - 0
+     - 10,888 cells, 54.4%
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second runs, drawn by ``make bank-place`` and
