@@ -143,7 +143,9 @@ Attention reads
 ---------------
 
 Lane ``j`` reads bank ``j``. A request names a slot and a beat, and returns
-exactly one 256-bit beat with its parity on the same lane. Returns on a lane
+exactly one 256-bit beat with its parity on the same lane. The slot's two low
+bits name the bank, so on lane ``j`` they must equal ``j``; the lane does not
+read them. Returns on a lane
 come in request order. A lane accepts a request in every cycle while it has
 room, and returns one beat in every cycle while ``att_rsp_ready`` is high.
 
