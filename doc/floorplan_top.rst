@@ -221,15 +221,16 @@ those in the notch (55 bumps per supply). M8 and M9 carry only the supplies.
      - straps in the top's cell areas
    * - M8
      - 1.6
-     - 10, VDD centred on y = 2.5 + 10k
+     - 10, VDD centred on y = 6.7 + 10k, VSS on 1.7 + 10k
      - whole outline, notch excepted
    * - M9
      - 4.0
-     - 10, VDD centred on x = 2.5 + 10k
+     - 10, VDD centred on x = 5.5 + 10k, VSS on 0.5 + 10k
      - whole outline, notch excepted
 
-VSS straps lie 5 um from the VDD straps on both mesh layers, so every bump
-lands on a strap of its own supply. M5 reaches the mesh through a stack at
+VSS straps lie 5 um from the VDD straps on both mesh layers. The VDD bumps
+stand at (5.5 + 50i, 15.5 + 50j) um and the VSS bumps 25 um further in x and
+y, none in the notch, so every bump lands on an M9 strap of its own supply. M5 reaches the mesh through a stack at
 each crossing with an M8 strap of its supply. The partitions' M6 supply pins
 and the top macros' M4 pins reach it through stacks too: the partitions by
 stacks from M6 to M9, four cuts wide so that each closes little of M7 over

@@ -50,6 +50,11 @@ export POST_CTS_TCL = $(top_root)/flow/scripts/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 export SETUP_SLACK_MARGIN = 0
 
+# repair keeps a fifth of each slew and load limit in hand: estimates at global route read the long
+# nets into the partitions faster than their extraction does
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7

@@ -9,8 +9,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 
-# mesh over the outline: each supply every 10 um, VDD centred on 2.5 um and VSS on 7.5 um, so that
-# the bumps of each supply (a 50 um grid, VSS offset by 25 um) land on its own M9 straps
+# mesh over the outline: each supply every 10 um; the ground strap comes first at the offset, so on
+# M9 VSS is centred on 0.5 um and VDD on 5.5 um, where the bumps of each supply are placed
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 3.4 -pitch 10.0 -offset 1.7
 add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 0.5
 
