@@ -13,8 +13,10 @@ PNR_THREADS ?= 4
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(PNR_THREADS)
 PNR_FLOW_VARS = OPENROAD_EXE=$(PNR) NUM_CORES=$(PNR_THREADS)
 
-# the top's repairs from global route on take no cures against neighbours' noise (top_pre_grt.tcl)
-TOP_PNR_FLOW_VARS = $(PNR_FLOW_VARS) PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOOLS_DIR)/top_pre_grt.tcl)
+# the top's repairs from global route on take no cures against neighbours' noise (top_pre_grt.tcl),
+# and the routed top is repaired on its extracted parasitics (top_post_drt.tcl)
+TOP_PNR_FLOW_VARS = $(PNR_FLOW_VARS) PRE_GLOBAL_ROUTE_TCL=$(abspath $(TOOLS_DIR)/top_pre_grt.tcl) \
+  POST_DETAIL_ROUTE_TCL=$(abspath $(TOOLS_DIR)/top_post_drt.tcl)
 
 # simulation
 SIM ?= poppy
