@@ -77,7 +77,7 @@ done
 endef
 
 # the stock flow follows neither its configuration nor the hooks: a change to either starts it afresh
-TOP_FLOW_INPUTS = $(TOP_NETLIST) $(addprefix $(TOP_ROOT)/tools/,tools.mk top_pre_grt.tcl) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_BANK_VIEWS)/,kvc_bank_ss.lib kvc_bank_ff.lib) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
+TOP_FLOW_INPUTS = $(TOP_NETLIST) $(addprefix $(TOP_ROOT)/tools/,tools.mk top_pre_grt.tcl top_post_drt.tcl) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_BANK_VIEWS)/,kvc_bank_ss.lib kvc_bank_ff.lib) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
                   $(addprefix $(TOP_ROOT)/flow/scripts/,top_floorplan.tcl top_macros.tcl top_pdn.tcl top_scan_stitch.tcl \
                     top_final_rc.tcl scan_swap.tcl post_cts.tcl)
 
