@@ -13,7 +13,7 @@ include flow/checks/checks.mk
 include flow/checks/targets.mk
 include flow/flat/flat.mk
 
-.PHONY: help test test-function test-sim test-unit test-flow test-early test-checks signoff
+.PHONY: help test test-function test-sim test-unit test-flow test-early test-checks signoff handoff
 
 help:
 	@echo "make test        checks run in CI (function, model tests, bank flow to placement, equivalence, early sign-off, floorplan checks)"
@@ -21,6 +21,7 @@ help:
 	@echo "make bank-place  kvc_bank through placement"
 	@echo "make top-place   kvc_top through placement"
 	@echo "make signoff     every level from its sources to GDS, the sign-off command and the project's own checks"
+	@echo "make handoff     the hand-off views of both levels in build/handoff"
 
 test: test-function test-sim test-unit test-flow test-early test-checks
 
@@ -57,3 +58,21 @@ signoff:
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
+
+# hand-off views: GDS, netlist, SPEF, constraints, LEF and timing views of each level, from the
+# routed databases
+HANDOFF = $(BUILD)/handoff
+
+handoff: bank-abstract top-abstract
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/kvc_bank $(HANDOFF)/kvc_top
+	cp $(addprefix $(BANK_RESULTS)/6_final.,gds v spef) $(HANDOFF)/kvc_bank
+	cp $(BANK_ABSTRACT)/kvc_bank.lef $(BANK_ABSTRACT)/kvc_bank_*.lib $(HANDOFF)/kvc_bank
+	cp constraints/kvc_bank.func.sdc constraints/kvc_bank.shift.sdc $(HANDOFF)/kvc_bank
+	cp $(addprefix $(TOP_RESULTS)/6_final.,gds v spef) $(HANDOFF)/kvc_top
+	cp $(TOP_ABSTRACT)/kvc_top.lef $(TOP_ABSTRACT)/kvc_top_*.lib $(HANDOFF)/kvc_top
+	cp constraints/kvc_top.func.sdc constraints/kvc_top.shift.sdc $(HANDOFF)/kvc_top
+	cd $(HANDOFF) && for level in kvc_bank kvc_top; do \
+	  for ext in gds v spef; do mv $$level/6_final.$$ext $$level/$$level.$$ext; done; \
+	done
+	ls -l $(HANDOFF)/*

@@ -138,7 +138,8 @@ bank-equivalence:
 	cd $$(realpath $(BANK_EQ)) && $(EQUIV_RUN) $(notdir $(EQUIV_JOB)) > equivalence.log 2>&1; \
 	  status=$$?; tail -5 equivalence.log; exit $$status
 
-# views of the placed bank for the top: a LEF, and a timing view per corner, each in its own session
+# views of the routed bank for the top: a LEF, and a timing view per corner, each in its own session
+# from the mission-mode constraints without their driving cells
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 
 .PHONY: bank-abstract
@@ -146,6 +147,7 @@ bank-abstract: bank-route
 	mkdir -p $(BANK_ABSTRACT)
 	grep -v set_driving_cell $(BANK_ROOT)/constraints/kvc_bank.func.sdc > $(BANK_ABSTRACT)/kvc_bank.abstract.sdc
 	for corner in SS TT FF; do \
-	  cd $(BANK_ROOT) && BANK_RESULTS=$(BANK_RESULTS) BANK_ABSTRACT=$(BANK_ABSTRACT) BANK_CORNER=$$corner \
-	    $(PNR_RUN) flow/scripts/bank_abstract.tcl > $(BANK_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	  cd $(BANK_ROOT) && ABSTRACT_DESIGN=kvc_bank ABSTRACT_RESULTS=$(BANK_RESULTS) ABSTRACT_OUT=$(BANK_ABSTRACT) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(BANK_ABSTRACT)/kvc_bank.abstract.sdc ABSTRACT_MACRO_LIBS=$(BANK_MACRO_LIB) \
+	    $(PNR_RUN) flow/scripts/abstract.tcl > $(BANK_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done

@@ -148,3 +148,19 @@ top-route: top-grt
 	cd $(TOP_ROOT) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(TOP_RESULTS)/6_final.def \
 	  TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_IMAGE=$(TOP_BUILD)/top_final.png \
 	  openroad -exit -no_init flow/scripts/top_image.tcl > $(TOP_LOGS)/image_final.log 2>&1
+
+# views of the routed top for the chip: a LEF of the L, and a timing view per corner, each in its own
+# session from the mission-mode constraints without their driving cells
+TOP_ABSTRACT = $(TOP_BUILD)/abstract
+
+.PHONY: top-abstract
+top-abstract: top-route
+	mkdir -p $(TOP_ABSTRACT)
+	grep -v set_driving_cell $(TOP_SDC) > $(TOP_ABSTRACT)/kvc_top.abstract.sdc
+	for corner in SS TT FF; do \
+	  libs="$(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+	        $(TOP_BANK_VIEWS)/kvc_bank_$$(echo $$corner | tr A-Z a-z).lib"; \
+	  cd $(TOP_ROOT) && ABSTRACT_DESIGN=kvc_top ABSTRACT_RESULTS=$(TOP_RESULTS) ABSTRACT_OUT=$(TOP_ABSTRACT) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(TOP_ABSTRACT)/kvc_top.abstract.sdc ABSTRACT_MACRO_LIBS="$$libs" \
+	    $(PNR_RUN) flow/scripts/abstract.tcl > $(TOP_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
+	done
