@@ -289,10 +289,28 @@ Scan
 
 After the floorplan every DFFHQNx<n> becomes the SDFHx<n> of the same drive
 under the same name, with SE on ``scan_en``. Both have the output QN only,
-so no polarity changes. After the first global placement the 4,672 flip-flops
-are stitched by location into four chains of 1,168, ``scan_in[k]`` to
-``scan_out[k]``: the flip-flops are sorted by height into four bands, and
+so no polarity changes. After the first global placement the 5,885 flip-flops
+are stitched by location into four chains of 1,471 or 1,472, ``scan_in[k]``
+to ``scan_out[k]``: the flip-flops are sorted by height into four bands, and
 each chain snakes through its band east and back west in six strips, so that
 it starts and ends at the front edge. The RTL reads no scan input and ties
 the scan outputs low, so the stitching also gives each scan port a buffer of
 its own and removes the tie cells.
+
+Clock tree and routing
+----------------------
+
+The clock enters at the middle of the front edge. The tree is built by the
+flow's tree builder, and timing repair waits until the constraints have been
+read again, since the port budgets count from the tree's mean arrival. At SS
+the tree reaches the port registers at a mean of 224.5 ps, with 8.4 ps of
+skew among them, and the partition's timing views carry it as a clock-tree
+path of 163 to 225 ps. About 3,800 hold buffers are added, mostly on the
+macros' inputs, whose views ask for 50 ps of hold at every corner, and on
+the scan paths between neighbouring flip-flops.
+
+The macro pairs keep a gap of 1.05 um at their backs, since their M4
+blockages break the spacing rule where they abut. The routed partition holds
+19,757 cells (taps included, fill excluded) at 54.4% utilization, and signs
+off with +113.5 ps of setup and +8.5 ps of hold slack and 0.52% of static
+drop (run record: partition to GDS).

@@ -200,8 +200,9 @@ Power grid
 ----------
 
 The top is fed at bumps on M9: a 50 um grid for each supply, VDD at
-(12.5 + 50i, 12.5 + 50j) um and VSS offset by 25 um in x and y, leaving out
-those in the notch (55 bumps per supply). M8 and M9 carry only the supplies.
+(5.5 + 50i, 15.5 + 50j) um and VSS 25 um further in x and y, leaving out
+those in the notch (60 VDD and 51 VSS bumps). Every bump lands on an M9
+strap of its own supply. M8 and M9 carry only the supplies.
 
 .. list-table::
    :header-rows: 1
@@ -219,36 +220,42 @@ those in the notch (55 bumps per supply). M8 and M9 carry only the supplies.
      - 0.12
      - 2.16
      - straps in the top's cell areas
+   * - M7
+     - 0.544
+     - 5
+     - straps over each partition
    * - M8
-     - 1.6
-     - 10, VDD centred on y = 6.7 + 10k, VSS on 1.7 + 10k
+     - 0.544
+     - 5, VSS centred on y = 1.7 + 5k, VDD on 4.2 + 5k
      - whole outline, notch excepted
    * - M9
      - 4.0
-     - 10, VDD centred on x = 5.5 + 10k, VSS on 0.5 + 10k
+     - 10, VSS centred on x = 0.5 + 10k, VDD on 5.5 + 10k
      - whole outline, notch excepted
 
-VSS straps lie 5 um from the VDD straps on both mesh layers. The VDD bumps
-stand at (5.5 + 50i, 15.5 + 50j) um and the VSS bumps 25 um further in x and
-y, none in the notch, so every bump lands on an M9 strap of its own supply. M5 reaches the mesh through a stack at
-each crossing with an M8 strap of its supply. The partitions' M6 supply pins
-and the top macros' M4 pins reach it through stacks too: the partitions by
-stacks from M6 to M9, four cuts wide so that each closes little of M7 over
-the partition, and the macros through the M5 straps. Vias from M5 up use a
-cut pitch of 0.114 um.
+M5 reaches the mesh through a stack at each crossing with an M8 strap of its
+supply, and the top macros' M4 pins reach the M5 straps. Over each
+partition, M7 straps cross the partition's M6 supply pins and the M8 straps,
+with vias at every crossing of one supply. M6 and M7 allow no shape wider
+than 0.64 um, and a stack takes the width of the straps that it joins, so
+M8 and the M7 straps are 0.544 um wide. In the first routed top, M8 straps of
+1.6 um and stacks from the partitions' M6 pins straight to the 4 um M9
+straps left 2,733 M6 and 144 M7 pads too wide. Vias up to M8 use a cut pitch
+of 0.12 um, which keeps V6 cuts 0.088 um apart (at least 0.045 um), and
+M8 to M9 uses 0.114 um.
 
 The top draws no M6 straps. With M6 in the grid, pdngen builds no stack from
 M5 to M8, and joining M6 to M8 instead lays an M7 bar under every M8 strap.
 
-Static drop is shared as 2% for the top and 1% inside a partition. At
-placement, with an input activity of 0.2 (about 100 mW in the top at the
-typical corner, no partition power), the estimate is 1.8% to 2.5% of the
-supply, depending on the placement, the worst where the logic is densest
-and farthest from a bump. With the mesh given no resistance the worst drop
-falls to 1.4%, and with the rails or M5 given none it falls to 1.2%, so the
-drop is spread over the levels and no single strap width sets it. The check
-against the limit waits for the workload's activity. If the limit is missed
-then, the cures are a denser bump grid or a lower placement density.
+Static drop is shared as 2% for the top and 1% inside a partition. On the
+routed top, at the workload's power (136.8 mW at TT with each partition's
+25.7 mW from its own run), the sign-off command reads 1.66% on VDD and
+1.17% on VSS, the worst at ``u_bank0``, where the partition's current enters
+the grid. The partition's own drop (0.52% and 0.50%) comes on top, for
+2.18% and 1.67% in all. Before the M7 straps over the partitions, with
+stacks from the partitions' M6 pins straight to M9 every 10 um, the top's
+VDD drop read 4.47%: the current then ran along the partitions' 0.288 um M6
+pins to stacks twice as far apart.
 
 Clocking
 --------
@@ -261,12 +268,18 @@ about 67 um (``u_bank2``), 106 um (``u_bank1``), 190 um (``u_bank3``) and
 and not by its shape.
 
 The top's registers get a latency equal to the partitions' internal
-insertion delay, taken from the partitions' timing views, so that a register
-in the top and a register behind a partition pin are clocked at the same
-time. The tree is built at the clock tree stage with the slot map and the
-descriptor queue hung on the register tree, not on the trunk. Port budgets
-then count from the registers' mean clock arrival, and the constraints are
-read again before timing repair.
+insertion delay, so that a register in the top and a register behind a
+partition pin are clocked at the same time. The partition's timing views
+carry its routed tree as a clock-tree path (163 to 225 ps at SS), and the
+tree builder balances the partition pins against the top's registers with
+it. The top macros are sinks of the same tree. Port budgets then count from
+the registers' mean clock arrival, and the constraints are read again before
+timing repair.
+
+The sign-off command counts only one level's registers, so skew and
+insertion across both levels are measured by the flat timing run, which
+reports the arrival at every register and macro clock pin of the top and
+the four partitions.
 
 Scan
 ----
@@ -316,3 +329,37 @@ partition's clock to ``scan_out`` is about 200 to 220 ps), which the top's
 registers will share once the tree gives them that latency, since port
 budgets count from the registers' mean arrival. The worst path between
 registers before repair, in the move scheduler, misses by 4 ps.
+
+Routing results
+---------------
+
+The top's repairs take no cures against the noise that neighbouring wires
+could cause on nets into and over the partitions, since no limit asks for
+them: with them, repair at global route put 24,000 buffers into the mouth of
+the north arm channel, and detailed routing could not finish there. After
+detailed routing the top is repaired once more on its extracted parasitics,
+then routed and extracted again, which mends the slew misses on the long
+nets into the partitions and the last hold misses.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - figure
+     - value
+   * - cells in the routed database (taps included, fill excluded)
+     - 84,959, of which 13,260 registers and 626 clock buffers
+   * - global route
+     - 187 gcells over capacity before repair, the tightest at the mouth of
+       the north arm channel
+   * - setup and hold, sign-off, worst of every mode and corner
+     - +50.6 ps and +12.1 ps
+   * - flat timing across both levels, SS and FF
+     - +45.1 ps setup, +8.7 ps hold (FF)
+   * - clock arrival at SS, both levels
+     - 382.9 to 446.1 ps at every register and macro clock pin; 189.9 to
+       204.9 ps at the partition pins
+   * - static drop, top and both levels added
+     - 1.66% and 2.18% on VDD, 1.17% and 1.67% on VSS
+
+The figures come from the top's fifth route (run record: top to GDS).

@@ -111,6 +111,48 @@ table and its scheduler.
    * - total
      - 11,712
 
+Outline and RTL freeze
+----------------------
+
+The RTL is frozen at commit bd9016a, whose change (``pkt_out_sop`` cleared by
+reset) came from the four-state check after reset. A later change to the RTL
+needs a reason from a report, a review or a failing test, and the age limit
+in the bank arbiter is made as an ECO on the routed partition. The outline
+is set with the freeze and does not grow.
+
+.. list-table:: Outline
+   :header-rows: 1
+
+   * - item
+     - size (um)
+     - derivation
+   * - ``kvc_bank`` die
+     - 154.224 x 112.32
+     - core of 152.064 x 108 for 54% utilization at the routed database,
+       placed 1.08 um in from the west and east edges and 2.16 um from the
+       south and north edges (partition floorplan, size section)
+   * - north arm channel, partition fronts to the notch edge
+     - 49.95
+     - global-route congestion of the partitions' buses
+   * - channels between stacked partitions
+     - 10.8 planned, 10.536 and 10.728 placed
+     - at most 12 um; the mirrored partitions are placed on track
+   * - east arm pin strip, between ``u_bank2`` and the notch edge
+     - 10.8
+     - room for ``pkt_out`` and its routes into the elbow
+   * - inner corner
+     - (204.174, 246.24)
+     - 154.224 + 49.95, and 2 x 112.32 + 10.8 + 10.8
+   * - bounding box of the L
+     - 358.398 x 481.68
+     - 204.174 + 154.224, and 246.24 + 2 x 112.32 + 10.8
+   * - notch (north-east quarter)
+     - 154.224 x 235.44
+     - from the inner corner to the bounding box's north-east corner
+   * - area of the L
+     - 136,322.65 um²
+     - bounding box less the notch
+
 Slot addressing
 ---------------
 
