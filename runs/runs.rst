@@ -87,6 +87,46 @@ router's violations.
      - 0
      - 10,888 cells, 54.4%
 
+   * - ``kvc_top``, first route (:doc:`top_first_route`)
+     - detailed route, stopped
+     - before 753c4a0
+     - -109.8 (global route estimate)
+     - not timed
+     - not timed
+     - 135 gcells
+     - 6,189
+     - 24,000 buffers added at global route
+   * - ``kvc_top``, third route (:doc:`top_first_route`)
+     - sign-off, FAIL
+     - aad5928
+     - +57.7
+     - 0
+     - +8.4
+     - 173 gcells
+     - 34
+     - 54,821 cells
+   * - ``kvc_top`` in ``make signoff`` from a clean checkout (:doc:`top_first_route`)
+     - sign-off, stopped at the drop check
+     - 0269530
+     - not negative
+     - 0
+     - -17.8 (FF)
+     - 134 gcells
+     - 38
+     - 54,821 cells
+   * - ``kvc_top``, fifth route (:doc:`top_first_route`)
+     - sign-off, OPEN (size)
+     - 47c6a79
+     - +50.6
+     - 0
+     - +12.1
+     - 187 gcells
+     - 54 (sign-off: 0)
+     - 54,821 cells
+
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
-(``kvc_top_place.png``) of the second runs, drawn by ``make bank-place`` and
-``make top-place``.
+(``kvc_top_place.png``) of the second placement runs, drawn by
+``make bank-place`` and ``make top-place``; the routed partition of its
+second route (``kvc_bank_route.png``, ``make bank-route``) and the routed top
+of its fifth route (``kvc_top_route.png`` and the small copy
+``kvc_top_small.png``, ``make top-route``).

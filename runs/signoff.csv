@@ -15,3 +15,19 @@ kvc_bank,setup_slack_ns,0.113491
 kvc_bank,synth_cells,10893
 kvc_bank,timed_endpoints,31778
 kvc_bank,wire_length_um,201946
+kvc_top,bench_att_read_cycles,7
+kvc_top,bench_fill_cycles_per_beat,1
+kvc_top,bench_path16_cycles,32
+kvc_top,bench_starved_path_cycles,2143
+kvc_top,cell_area_um2,11087.6
+kvc_top,core_area_um2,172633
+kvc_top,die_area_um2,172633
+kvc_top,excepted_endpoints,40
+kvc_top,exceptions,4
+kvc_top,hold_slack_ns,0.012088
+kvc_top,period_ns,1
+kvc_top,power_mw,136.842
+kvc_top,setup_slack_ns,0.050619
+kvc_top,synth_cells,55254
+kvc_top,timed_endpoints,58310
+kvc_top,wire_length_um,1.36628e+06

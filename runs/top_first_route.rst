@@ -3,8 +3,9 @@ Top to GDS
 
 The top was taken from the floorplan through the clock tree, routing and the
 final database with the routed partition's views (``make top-route``), and
-then through the whole sign-off command. Three layout runs were made; the
-third routed and was signed off in full.
+then through the whole sign-off command. Five layout runs were made. The
+fifth, from commit 47c6a79, gives SIGNOFF OPEN: every check passes but the
+locked size, which is listed as open.
 
 First run: routing stopped at the channel's mouth
 -------------------------------------------------
@@ -110,3 +111,137 @@ Clock arrival at SS, over every register and macro clock pin of both levels
 403.8 to 435.6). The tree reaches the partition pins at 188.6 ps
 (``u_bank2``) to 221.6 ps (``u_bank0``), so the arrivals at the four pins
 differ by 33 ps, the far tip of the north arm latest.
+
+Fourth run: ``make signoff`` from a clean checkout
+--------------------------------------------------
+
+``make signoff`` was run in a fresh clone at commit 0269530, with repair
+keeping 20% of the slew and load limits in hand. The partition rebuilt to
+the same figures and gave SIGNOFF PASS. The top's sign-off was stopped by the
+kernel for want of memory at its supply drop check, because a second top
+sign-off ran beside it. The checks up to then:
+
+::
+
+  FAIL  electrical   slew/func/SS: 47 pins over; worst u_bank1/req_valid 0.3939 ns (at most 0.3127)
+  FAIL  slack        hold/func/FF: -0.017805 ns (at least 0), u_bank1/mvo_data[255] to u_crossbar.g_source[1].value[255]$_DFF_P_/D
+  FAIL  ir           drop/VDD: 4.4737 % (at most 2), 31.3 mV at u_bank0 (77.112, 423.573)
+
+The margin had not mended the slew misses, so estimates were not their only
+cause. The run's own checks passed except the supply drop, which had no top
+report to read: the scan flush through all 20 chains, the four-state check,
+the checks of the routed layouts, the read bound (7 cycles) and the hazard
+compare (96 of 96 entry and lane pairs in one cycle, worst slack 95.6 ps).
+Flat timing read +17.9 ps of setup and +10.6 ps of hold at SS.
+
+The first full sign-off of the third run had also found the top's DRC
+faults:
+
+::
+
+  FAIL  drc   rule/M6.W.2: 2733 of 'Max. vertical width of M6 : 640nm' at (149.53, 196.70) ...
+              rule/M7.W.2: 144 of 'Max. horizontal width of M7 : 640nm' at (150.50, 253.41) ...
+              rule/V6.S.1-2-3: 1251 of 'Min. spacing between V6 : 45nm' at (150.18, 253.52) ...
+
+The M6 faults were the pads of the stacks from M5 to the 1.6 um M8 straps,
+the M7 faults the pads of the stacks from the partitions' M6 pins to the
+4 um M9 straps. M6 and M7 allow no shape wider than 0.64 um.
+
+Fifth run: supply grid within the width rules and repair on the routed top
+----------------------------------------------------------------------------
+
+Two changes went in together. The supply grid has M8 straps of 0.544 um
+every 5 um for each supply, and M7 straps of 0.544 um every 5 um over each
+partition, with vias at every crossing of the partitions' M6 pins, the M7
+straps and the M8 mesh; vias up to M8 use a cut pitch of 0.12 um. And after
+detailed routing, the top is repaired on its extracted parasitics and routed
+and extracted again:
+
+::
+
+  [INFO RCX-0910] Routed: setup slack 33.460, total 0.000, hold slack -3.002, pins at or over limits 70.
+  [INFO RCX-0911] Round 1 kept: setup slack 33.460, total 0.000, hold slack 12.544, pins at or over limits 0.
+
+The whole sign-off command then gave SIGNOFF OPEN, with the locked size as
+the only item that is not met (listed as open):
+
+::
+
+  PASS  ir           drop/VDD 1.6597 % (at most 2), 11.6 mV at u_bank0 (77.112, 423.573); drop/VSS 1.1676 %
+  PASS  slack        48 of 48 items passed; setup/func/SS 0.050619 ns, hold/func/SS 0.013024 ns
+  PASS  electrical   slew/func/SS 0 pins over; worst load_slew17579/A 0.295 ns (at most 0.32)
+  PASS  drc          3 of 3 items passed
+  PASS  levels       1 of 1 items passed
+  OPEN  size         54821 cells (at most 51000), buffers and ties aside; 34000 planned
+  SIGNOFF OPEN kvc_top (not signed off): 28 passed; open: size
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - third run
+     - fifth run
+   * - setup slack, SS (ps)
+     - +57.7
+     - +50.6
+   * - hold slack, worst corner (ps)
+     - +8.4
+     - +12.1
+   * - pins over the slew limit at SS
+     - 21
+     - 0
+   * - DRC rules failing
+     - 3 (M6.W.2, M7.W.2, V6.S.1-2-3)
+     - 0
+   * - static drop, VDD / VSS
+     - not computed (bumps off the straps)
+     - 1.66% / 1.17%
+   * - global-route overflow (gcells)
+     - 173
+     - 187
+   * - router violations at its last round / in sign-off
+     - 34 / 0
+     - 54 / 0
+   * - cells in the routed database (taps included, fill aside)
+     - 86,715
+     - 84,959
+   * - power, workload at TT
+     - 136.8 mW
+     - 136.8 mW
+
+Flat timing on the fifth run, from the sign-off command's netlists and SPEF
+files, one corner in each session:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode and corner
+     - setup WNS (ps)
+     - hold WNS (ps)
+     - boundary paths, setup into / out of the partitions (ps)
+   * - func SS
+     - +45.1
+     - +19.6
+     - +62.8 / +131.4
+   * - func FF
+     - +248.9
+     - +8.7
+     - +467.4 / +503.7
+   * - shift SS
+     - +6,129.0
+     - +19.6
+     - +6,129.0 / +6,223.2
+   * - shift FF
+     - +6,561.0
+     - +8.7
+     - +6,564.0 / +6,561.0
+
+The clock reaches every register and macro clock pin of both levels between
+382.9 and 446.1 ps at SS (skew 63.2 ps); the top's own pins span 382.9 to
+446.1 ps (mean 401.0), the partitions' 398.4 to 430.6 ps (means 407.0 to
+420.5), and the four partition pins 189.9 to 204.9 ps. The sum of both
+levels' drops (``make targets-check``) is 2.18% on VDD and 1.67% on VSS,
+against 3%.
+
+The routed top is drawn in ``kvc_top_route.png`` (``make top-route``) and the
+routed partition in ``kvc_bank_route.png`` (``make bank-route``).

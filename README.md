@@ -1,6 +1,6 @@
 # KV-cache compaction engine
 
-<img src="runs/kvc_top_small.png" align="right" width="200" alt="placed kvc_top">
+<img src="runs/kvc_top_small.png" align="right" width="200" alt="routed kvc_top">
 
 The engine sits beside one attention core of an LLM inference accelerator.
 After speculative-decoding verification it gathers the accepted path's K and
@@ -11,9 +11,9 @@ moves, and runs at 1.0 GHz in ASAP7.
 
 The design is a top level, `kvc_top`, with four instances of one hardened
 bank partition, `kvc_bank`, on an L-shaped outline: 18 SRAM macros and about
-99,000 cells. The picture shows the placed top, with the partitions in the
-arms and the top's logic in the elbow (run: `make top-place`, third
-top run in `runs/runs.rst`).
+98,000 cells. The picture shows the routed top, with the partitions in the
+arms and the top's logic in the elbow (run: `make top-route`, fifth top
+route in `runs/runs.rst`, commit 47c6a79).
 
 The specification is in `doc/` (the design in `spec.rst`, the ports,
 packets and registers in `interface.rst`, the review table in
@@ -23,45 +23,64 @@ listed in `tools/README.rst`.
 
 ## Status
 
-The RTL, the testbench, the reference model and the protocol models are
-complete, and both levels are placed on their floorplans. The bench passes
-its eleven runs in both simulators, the Murphi models pass (`make model`,
-4.5 and 6.5 million states) and catch each of their broken variants
-(`make model-faults`). The clock trees,
-routing, GDS and the full sign-off runs have not been done yet, so nothing
-is signed off. Open items stand in `signoff/pending`.
+Both levels are routed to GDS and have been through the whole sign-off
+command. The partition `kvc_bank` gives SIGNOFF PASS. The top `kvc_top`
+gives SIGNOFF OPEN: every check passes but its size, which is over the locked
+limit, so the design is not signed off. Flat timing across both levels meets
+setup and hold in both modes at SS and FF. The RTL is frozen at commit
+bd9016a, with the outline given in the specification's section on the
+outline and RTL freeze. Open items stand in `signoff/pending`; run records
+are in `runs/`. The figures below come from the partition's second route
+(commit 46c0f9b) and the top's fifth route (commit 47c6a79).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| path16_cycles (bench) | at most 32 | 32 | bench `+test=workload`, commit e93dfd0 |
-| att_read_cycles (bench) | at most 10 | 7 | bench `+test=workload`, commit e93dfd0 |
-| fill rate into one bank | one beat a cycle | 1.00 cycles a beat | bench `+test=workload`, commit e93dfd0 |
-| partition timing at placement, SS | WNS not below -50 ps | +90.0 ps, TNS 0 | `make bank-place`, commit 5712a24 |
-| top timing at placement, SS | WNS not below -50 ps | +63.0 ps, TNS 0 | `make top-place`, commit b64b370 |
-| partition utilization | 54% at the routed database | 52.2% placed | `make bank-place bank-check`, commit 5712a24 |
-| channels between stacked partitions | at most 12 um | 10.5 to 10.7 um | `make top-place top-check`, commit 5712a24 |
-| SLVT share | at most 35% of cells | 6.5% of the top's placed cells | `make top-place`, same run |
-| cells | about 101,000 | 98,954 (4 x 10,897 + 55,366) | first synthesis, commit 5712a24 |
-| static IR drop, top's share | 2% | 2.40% VDD, 2.01% VSS (estimate at an assumed activity) | `make top-place`, same run |
+| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps, top +50.6 ps, flat across both levels +45.1 ps | sign-off of each level; `make flat-timing`; commits 46c0f9b and 47c6a79 |
+| hold at SS and FF (8 ps) | met | partition +8.5 ps, top +12.1 ps, flat +8.7 ps (FF) | same runs |
+| scan shift at 100 MHz | met | setup +6,129 ps and hold +19.6 ps flat; 20 chains flushed on the routed netlists | `make flat-timing`, `make scan-flush`, commit 47c6a79 |
+| attention read, request to data | at most 10 cycles | 7 | bench `+test=workload` in sign-off; `make targets-check` |
+| hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle, worst slack +81.2 ps | `make targets-check`, commit 47c6a79 |
+| moves | 16-slot path in 32 cycles | 32 (`path16_cycles`) | bench `+test=workload` |
+| partition utilization | 54% | 54.4% at the routed database | `make bank-routed-check`, commit 46c0f9b |
+| channels between stacked partitions | at most 12 um | 10.536 and 10.728 um | `make top-routed-check`, commit 47c6a79 |
+| SLVT share | at most 35% of cells | top 2.0%, partition 0%, all 1.1% | same run |
+| static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 1.66% = 2.18%, VSS 0.50% + 1.17% = 1.67% | sign-off of each level; `make targets-check` |
+| layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified | `make bank-routed-check top-routed-check` |
+| cells | about 101,000 | 98,373 by the sign-off count (4 x 10,888 + 54,821); 163,987 in the routed databases with taps, tree and repair cells | sign-off of each level |
+| SRAM macros | 18 | 18 (4 x 4 + 2) | |
+| power on the workload, TT | | partition 25.7 mW, top 136.8 mW with its four partitions | sign-off of each level |
+| coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | sign-off `coverage`, also in CI |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank` PASS; `kvc_top` OPEN (size) | `signoff run`, commits 46c0f9b and 47c6a79 |
 
-Closed at this stage: the bench targets, placed timing at both levels,
-equivalence of the placed partition with its RTL, the early sign-off checks
-(constraints, exceptions, taps) at both levels, coverage and mutants of the
-bench at both levels.
+Closed: the bench targets; the partition's sign-off; setup and hold of the
+top in every mode and corner, and of both levels flat; equivalence of both
+levels with their RTL; scan chains (20 chains flushed on the routed
+netlists); the four-state check after reset at both levels; coverage and
+mutants at both levels; the floorplan targets (utilization, channels, SLVT,
+pin sides, macro orientation, chains, routing layers) on the routed layouts;
+the clock trees, which reach the four partition pins within 15 ps of each
+other and every register of both levels within 63.2 ps at SS.
 
 Open:
 
-- The top synthesizes to 55,366 cells against 1.5 times the locked planned
-  size of 34,000 (`kvc_top:size`). The planned split is corrected in the
-  specification's size section.
-- The top's global-route estimate overflows by one to four tracks in 120
-  gcells, in the corridor under `u_bank1` where the north arm's buses turn
-  west, and the top's IR estimate is 2.40% against its 2% share.
-- Clock trees, routing, GDS, hand-off views, scan chain stitching at the top,
-  the flat timing run and the full sign-off runs at both levels.
-- A move beat can be starved by attention reads on its bank for as long as
-  they last (bench figure `starved_path_cycles`); the age limit in the bank
-  arbiter is the planned change.
+- The top is over its locked size: 54,821 cells by the sign-off count
+  against 1.5 times the planned 34,000 (`kvc_top:size`, open in
+  `signoff/pending`). The plan did not count the move table and scheduler
+  (21,700 cells) nor the top's 256-bit registers; the specification's size
+  section gives the count by unit. The locked planned sizes are also twice
+  the requirements' estimates (listed as `limits-cells`).
+- So `kvc_top` gives SIGNOFF OPEN, and the design is not signed off.
+- The age limit in the bank arbiter, the planned ECO, has not been made. Until
+  then a move beat can be starved by attention reads on its bank for as long
+  as they last (bench figure `starved_path_cycles`, 2,143).
+- `make signoff` was last run whole from a clean checkout at commit 0269530,
+  before the supply grid and the repair on the routed top; there the top's
+  sign-off was stopped for want of memory (a second sign-off ran beside it).
+  The figures of the fifth top run come from the same make targets run in
+  this checkout at commit 47c6a79.
+- The partition's timing views are written under mission-mode constraints
+  (scan enable at 0), so the top's shift-mode timing sees no scan paths
+  inside a partition; the flat run times them.
 - Two mutants of `kvc_bank` survive (28 of 30 caught, 20 of 20 in control
   logic): `err_slot[4]` stuck in cycles without a parity error, which the top
   never reads, and `data_move_q` not cleared by reset, which reloads the move
@@ -70,6 +89,9 @@ Open:
 - `path16_cycles` is 32 on the bench's patterns, but 4 of 620 random 16-slot
   patterns averaged about 32.2 cycles over five intervals (33 rounded up);
   over 20 paths they settle at 32.0 to 32.2.
+- The supply drop at the top rests on the partitions' own workload power and
+  on Liberty alone for the two top macros; the SRAM views are typical only,
+  so paths through the macros are estimates.
 
 ## Building and testing
 
@@ -79,9 +101,14 @@ counts as signed off. The flow is OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: bench, design, coverage and mutants at both levels; the bench runs in the second simulator; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
+| `make test` | the CI checks: bench, design, coverage and mutants at both levels; the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then flat timing, the scan flush, the four-state check and the checks of the routed layouts against the targets; outside CI, about 70 minutes |
+| `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` writes the partition's LEF and a timing view per corner |
+| `make handoff` | GDS, netlist, SPEF and constraints of both levels and the partition's LEF and timing views, in `build/handoff` |
+| `make flat-timing` | flat timing across both levels from the sign-off command's netlists and parasitics |
+| `make scan-flush`, `make xcheck` | the scan flush on the routed netlists; the four-state check after reset |
+| `make bank-routed-check`, `make top-routed-check`, `make targets-check` | the targets that the sign-off command does not measure |
 | `make model` | the Murphi protocol models (outside CI) |
-| `make bank-place`, `make top-place` | each level through placement |
-| `make bank-check`, `make top-check` | the floorplan checks of each level |
+| `make bank-place`, `make top-place`, `make bank-check`, `make top-check` | each level through placement, and its floorplan check |
 
 `.ci/run` installs what CI needs and calls `make test`.
