@@ -92,6 +92,8 @@ Open:
 - The supply drop at the top rests on the partitions' own workload power and
   on Liberty alone for the two top macros; the SRAM views are typical only,
   so paths through the macros are estimates.
+- The kit's SRAM macros have no layout: the GDS of both levels holds them as
+  empty cells, and DRC and LVS take them at their LEF pins.
 
 ## Building and testing
 
