@@ -123,6 +123,15 @@ router's violations.
      - 187 gcells
      - 54 (sign-off: 0)
      - 54,821 cells
+   * - both levels in ``make signoff`` from a clean checkout (:doc:`top_first_route`)
+     - sign-off, PASS and OPEN (size)
+     - 3949558
+     - +113.5 and +50.6
+     - 0
+     - +8.5 and +12.1
+     - 5 and 187 gcells
+     - 0 and 54 (sign-off: 0)
+     - 10,888 and 54,821 cells
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by

@@ -245,3 +245,23 @@ against 3%.
 
 The routed top is drawn in ``kvc_top_route.png`` (``make top-route``) and the
 routed partition in ``kvc_bank_route.png`` (``make bank-route``).
+
+Sixth run: ``make signoff`` from a clean checkout
+-------------------------------------------------
+
+``make signoff`` was run in a fresh clone at commit 3949558, alone on the
+machine, and took 56 minutes. Both levels rebuilt to the same figures as the
+second partition route and the fifth top route, down to the post-route
+repair's rounds (setup +33.460 ps, hold from -3.002 to +12.544 ps, 70 pins
+over limits mended). The verdicts:
+
+::
+
+  SIGNOFF PASS kvc_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
+  SIGNOFF OPEN kvc_top (not signed off): 29 passed; open: size; not applicable: frozen, antenna, rebuilt, faults
+
+and every check of the project's own passed: flat timing (+45.1 ps setup
+and +19.6 ps hold at SS, +8.7 ps hold at FF), the scan flush through all 20
+chains, the four-state check at both levels, the routed layout checks of
+both levels, the supply drop of both levels added (2.18% and 1.67%), the
+read bound (7 cycles) and the hazard compare (96 of 96 pairs, +81.2 ps).

@@ -31,7 +31,9 @@ setup and hold in both modes at SS and FF. The RTL is frozen at commit
 bd9016a, with the outline given in the specification's section on the
 outline and RTL freeze. Open items stand in `signoff/pending`; run records
 are in `runs/`. The figures below come from the partition's second route
-(commit 46c0f9b) and the top's fifth route (commit 47c6a79).
+(commit 46c0f9b) and the top's fifth route (commit 47c6a79); `make signoff`
+from a clean checkout at commit 3949558 rebuilt both levels to the same
+figures in 56 minutes, with every check of its own passing.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -73,11 +75,6 @@ Open:
 - The age limit in the bank arbiter, the planned ECO, has not been made. Until
   then a move beat can be starved by attention reads on its bank for as long
   as they last (bench figure `starved_path_cycles`, 2,143).
-- `make signoff` was last run whole from a clean checkout at commit 0269530,
-  before the supply grid and the repair on the routed top; there the top's
-  sign-off was stopped for want of memory (a second sign-off ran beside it).
-  The figures of the fifth top run come from the same make targets run in
-  this checkout at commit 47c6a79.
 - The partition's timing views are written under mission-mode constraints
   (scan enable at 0), so the top's shift-mode timing sees no scan paths
   inside a partition; the flat run times them.
@@ -104,7 +101,7 @@ counts as signed off. The flow is OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI checks: bench, design, coverage and mutants at both levels; the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
-| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then flat timing, the scan flush, the four-state check and the checks of the routed layouts against the targets; outside CI, about 70 minutes |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then flat timing, the scan flush, the four-state check and the checks of the routed layouts against the targets; outside CI, about an hour |
 | `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` writes the partition's LEF and a timing view per corner |
 | `make handoff` | GDS, netlist, SPEF and constraints of both levels and the partition's LEF and timing views, in `build/handoff` |
 | `make flat-timing` | flat timing across both levels from the sign-off command's netlists and parasitics |
