@@ -38,7 +38,7 @@ figures in 56 minutes, with every check of its own passing.
 | target | specification | measured | run |
 | --- | --- | --- | --- |
 | clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps, top +50.6 ps, flat across both levels +45.1 ps | sign-off of each level; `make flat-timing`; commits 46c0f9b and 47c6a79 |
-| hold at SS and FF (8 ps) | met | partition +8.5 ps, top +12.1 ps, flat +8.7 ps (FF) | same runs |
+| hold at SS and FF (8 ps uncertainty) | met | partition +8.5 ps, top +12.1 ps, flat +8.7 ps (FF) | same runs |
 | scan shift at 100 MHz | met | setup +6,129 ps and hold +19.6 ps flat; 20 chains flushed on the routed netlists | `make flat-timing`, `make scan-flush`, commit 47c6a79 |
 | attention read, request to data | at most 10 cycles | 7 | bench `+test=workload` in sign-off; `make targets-check` |
 | hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle, worst slack +81.2 ps | `make targets-check`, commit 47c6a79 |
@@ -49,8 +49,8 @@ figures in 56 minutes, with every check of its own passing.
 | static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 1.66% = 2.18%, VSS 0.50% + 1.17% = 1.67% | sign-off of each level; `make targets-check` |
 | layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified | `make bank-routed-check top-routed-check` |
 | cells | about 101,000 | 98,373 by the sign-off count (4 x 10,888 + 54,821); 163,987 in the routed databases with taps, tree and repair cells | sign-off of each level |
-| SRAM macros | 18 | 18 (4 x 4 + 2) | |
-| power on the workload, TT | | partition 25.7 mW, top 136.8 mW with its four partitions | sign-off of each level |
+| SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
+| power on the workload, TT | no limit; it sets the static drop | partition 25.7 mW, top 136.8 mW with its four partitions | sign-off `power` of each level |
 | coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | sign-off `coverage`, also in CI |
 | sign-off | SIGNOFF PASS at every level | `kvc_bank` PASS; `kvc_top` OPEN (size) | `signoff run`, commits 46c0f9b and 47c6a79 |
 
