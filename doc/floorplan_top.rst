@@ -293,43 +293,6 @@ and runs north and back south, so that it starts and ends at its ports on
 the south edge. The two flip-flops of the reset synchronizer have an
 asynchronous clear and no scan twin, and stay out of the chains.
 
-Placement results
------------------
-
-.. list-table::
-   :header-rows: 1
-   :widths: 50 50
-
-   * - figure
-     - value
-   * - top cells, synthesis
-     - 55,366, of which 13,257 registers
-   * - top cells, placed
-     - 70,672, of which 13,255 scan flip-flops and 25 clock gates (SLVT 5.5%)
-   * - setup, func, SS, after placement
-     - -175.9 ps worst, -13,279 ps total
-   * - setup, func, SS, after timing repair at placement
-     - -86.5 ps worst, -382 ps total, in eight scan ports of ``u_bank0``;
-       +18.4 ps worst elsewhere
-   * - hold, ideal clocks
-     - +16.2 ps worst
-   * - global route overflow
-     - 93 gcells over capacity, 4 of them at the mouth of the north arm
-       channel; tightest area at 100% of what detailed routing can fill
-   * - static drop, estimate
-     - 2.0% VDD, 2.3% VSS
-
-Timing counts 5% derates on cells and nets, 10% on the top macros, 30 ps of
-setup uncertainty and ideal clocks, with the partitions' own timing views.
-The paths that miss are the scan ports of ``u_bank0`` at the north tip:
-``u_bank0`` to ``scan_out[0..3]`` and ``scan_in[0..3]`` to ``u_bank0``, which
-run about 450 um to the south edge within their 500 ps port budget. Their
-launch from the partition includes its internal clock insertion (the
-partition's clock to ``scan_out`` is about 200 to 220 ps), which the top's
-registers will share once the tree gives them that latency, since port
-budgets count from the registers' mean arrival. The worst path between
-registers before repair, in the move scheduler, misses by 4 ps.
-
 Routing results
 ---------------
 
