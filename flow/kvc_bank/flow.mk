@@ -148,6 +148,6 @@ bank-abstract: bank-route
 	grep -v set_driving_cell $(BANK_ROOT)/constraints/kvc_bank.func.sdc > $(BANK_ABSTRACT)/kvc_bank.abstract.sdc
 	for corner in SS TT FF; do \
 	  cd $(BANK_ROOT) && ABSTRACT_DESIGN=kvc_bank ABSTRACT_RESULTS=$(BANK_RESULTS) ABSTRACT_OUT=$(BANK_ABSTRACT) \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(BANK_ABSTRACT)/kvc_bank.abstract.sdc ABSTRACT_MACRO_LIBS=$(BANK_MACRO_LIB) \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_LEF_OPTIONS="-bloat_occupied_layers" ABSTRACT_SDC=$(BANK_ABSTRACT)/kvc_bank.abstract.sdc ABSTRACT_MACRO_LIBS=$(BANK_MACRO_LIB) \
 	    $(PNR_RUN) flow/scripts/abstract.tcl > $(BANK_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done

@@ -161,6 +161,6 @@ top-abstract: top-route
 	  libs="$(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
 	        $(TOP_BANK_VIEWS)/kvc_bank_$$(echo $$corner | tr A-Z a-z).lib"; \
 	  cd $(TOP_ROOT) && ABSTRACT_DESIGN=kvc_top ABSTRACT_RESULTS=$(TOP_RESULTS) ABSTRACT_OUT=$(TOP_ABSTRACT) \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_SDC=$(TOP_ABSTRACT)/kvc_top.abstract.sdc ABSTRACT_MACRO_LIBS="$$libs" \
+	    ABSTRACT_CORNER=$$corner ABSTRACT_LEF_OPTIONS="-bloat_factor 10" ABSTRACT_SDC=$(TOP_ABSTRACT)/kvc_top.abstract.sdc ABSTRACT_MACRO_LIBS="$$libs" \
 	    $(PNR_RUN) flow/scripts/abstract.tcl > $(TOP_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
 	done

@@ -21,6 +21,8 @@ set_clock_latency -source 0 [all_clocks]
 set design $::env(ABSTRACT_DESIGN)
 set name [string tolower $corner]
 write_timing_model -library_name ${design}_$name $::env(ABSTRACT_OUT)/${design}_$name.lib
+# a rectangular partition is blocked over the whole die on its layers; the top grows its shapes
+# instead, so that the notch stays open for the router that stands in it
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_OUT)/$design.lef
+  write_abstract_lef {*}$::env(ABSTRACT_LEF_OPTIONS) $::env(ABSTRACT_OUT)/$design.lef
 }

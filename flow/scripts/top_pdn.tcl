@@ -3,18 +3,20 @@ add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# rails and M5 straps in the top's cell areas
-define_pdn_grid -name top -voltage_domains CORE
+# rails and M5 straps in the top's cell areas; the M9 straps are the block's supply pins, where the
+# bumps land
+define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 0.3
 
-# mesh over the outline: M9 has each supply every 10 um; the ground strap comes first at the offset,
-# so VSS is centred on 0.5 um and VDD on 5.5 um, where the bumps of each supply are placed. M8 has
-# each supply every 5 um and is no wider than 0.544 um, because the M6 and M7 pads of the stacks
-# below it take its width, and M6 and M7 allow no shape wider than 0.64 um.
+# mesh over the outline: M9 has each supply every 10 um, 2 um wide, the most that M8 and M9 allow;
+# the ground strap comes first at the offset, so VSS is centred on 10.5 + 10k um (the one at 0.5 um
+# would cross the die edge) and VDD on 5.5 + 10k um, where the bumps of each supply are placed. M8
+# has each supply every 5 um and is no wider than 0.544 um, because the M6 and M7 pads of the
+# stacks below it take its width, and M6 and M7 allow no shape wider than 0.64 um.
 add_pdn_stripe -grid top -layer M8 -width 0.544 -spacing 1.956 -pitch 5.0 -offset 1.7
-add_pdn_stripe -grid top -layer M9 -width 4.0 -spacing 1.0 -pitch 10.0 -offset 0.5
+add_pdn_stripe -grid top -layer M9 -width 2.0 -spacing 3.0 -pitch 10.0 -offset 0.5
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
