@@ -186,3 +186,60 @@ longest crossings (about 500 um, 570 ps), the one-cycle hazard compare, the
 SRAM read with the derate for a typical-only view, the north channel track
 count, the read path length and the IR split, which rests on an estimate of
 logic power.
+
+Review of the top's supply grid
+-------------------------------
+
+The top's supply grid changed from the plan once the first routed top had
+been signed off: the top draws no M6 straps, its M8 straps are 0.544 um wide
+every 5 um for each supply, and M7 straps of 0.544 um every 5 um over each
+partition join the partitions' M6 supply pins to the M8 mesh (floorplan of
+kvc_top, power grid section). The change was reviewed on the routed top of
+its fifth route, its sign-off reports and its LEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R19
+     - serious
+     - The top's LEF shows no M9 supply pins, only M8 slivers at the west
+       edge and rail ends, and an obstruction over the whole bounding box on
+       every layer, the notch included. An integrator cannot feed the block
+       at the bumps that the drop budget assumes, and the router's quarter
+       is blocked.
+     - The M9 straps are the top's supply pins, and the top's LEF grows its
+       shapes instead of blocking the whole box, so the notch stays open.
+       The bump grid is stated in the floorplan document.
+     - the sixth top route and its LEF (``make top-abstract``)
+   * - R20
+     - moderate
+     - The M9 straps are 4 um wide, over the 2 um maximum width that M8 and
+       M9 share; the kit's deck flags only widths over 4 um.
+     - M9 straps of 2 um every 10 um for each supply, on the same centres.
+     - sign-off ``drc`` and ``ir`` on the sixth top route
+   * - R21
+     - minor
+     - The partition's parasitics are extracted without the top's M7
+       straps, which cover 22% of each partition above its M6 wires, so the
+       partition's views and flat timing leave out that load.
+     - None yet: listed among the weaknesses in the README.
+     - not covered
+   * - R22
+     - minor
+     - The documents named a VSS M9 strap at 0.5 um, which would cross the
+       die edge and is not drawn.
+     - The documents give the first VSS M9 strap at 10.5 um.
+     - floorplan of kvc_top
+
+Checked and found sound: no signal on M8 or M9; the M7 straps take about 28%
+of M7 over a partition, where the top routes 4.4 mm of wire over
+``u_bank1`` and almost none elsewhere; every M7 strap crosses every M6
+supply pin of its partition in each orientation; the widths and spacings of
+the M7 and M8 straps; every bump on an M9 strap of its own supply; the drop
+shares of the two levels, which add with neither gap nor overlap.

@@ -229,16 +229,17 @@ strap of its own supply. M8 and M9 carry only the supplies.
      - 5, VSS centred on y = 1.7 + 5k, VDD on 4.2 + 5k
      - whole outline, notch excepted
    * - M9
-     - 4.0
-     - 10, VSS centred on x = 0.5 + 10k, VDD on 5.5 + 10k
-     - whole outline, notch excepted
+     - 2.0
+     - 10, VDD centred on x = 5.5 + 10k, VSS on 10.5 + 10k
+     - whole outline, notch excepted; the block's supply pins
 
 M5 reaches the mesh through a stack at each crossing with an M8 strap of its
 supply, and the top macros' M4 pins reach the M5 straps. Over each
 partition, M7 straps cross the partition's M6 supply pins and the M8 straps,
 with vias at every crossing of one supply. M6 and M7 allow no shape wider
 than 0.64 um, and a stack takes the width of the straps that it joins, so
-M8 and the M7 straps are 0.544 um wide. In the first routed top, M8 straps of
+M8 and the M7 straps are 0.544 um wide. The M9 straps are 2 um wide, the
+most that M8 and M9 allow, and are the block's supply pins in its LEF. In the first routed top, M8 straps of
 1.6 um and stacks from the partitions' M6 pins straight to the 4 um M9
 straps left 2,733 M6 and 144 M7 pads too wide. Vias up to M8 use a cut pitch
 of 0.12 um, which keeps V6 cuts 0.088 um apart (at least 0.045 um), and

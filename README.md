@@ -91,6 +91,10 @@ Open:
   so paths through the macros are estimates.
 - The kit's SRAM macros have no layout: the GDS of both levels holds them as
   empty cells, and DRC and LVS take them at their LEF pins.
+- The partition's parasitics are extracted without the top's M7 supply
+  straps, which cover 22% of each partition above its M6 wires, so the
+  partition's timing views and flat timing leave out that load (review
+  finding R21).
 
 ## Building and testing
 
