@@ -222,7 +222,10 @@ its fifth route, its sign-off reports and its LEF.
      - The M9 straps are 4 um wide, over the 2 um maximum width that M8 and
        M9 share; the kit's deck flags only widths over 4 um.
      - M9 straps of 2 um every 10 um for each supply, on the same centres.
-     - sign-off ``drc`` and ``ir`` on the sixth top route
+       The top's VDD drop then reads 2.21%, over its 2% share, which stays
+       open.
+     - sign-off ``drc`` (clean) and ``ir`` (VDD over the share) on the
+       sixth top route
    * - R21
      - minor
      - The partition's parasitics are extracted without the top's M7

@@ -249,14 +249,16 @@ The top draws no M6 straps. With M6 in the grid, pdngen builds no stack from
 M5 to M8, and joining M6 to M8 instead lays an M7 bar under every M8 strap.
 
 Static drop is shared as 2% for the top and 1% inside a partition. On the
-routed top, at the workload's power (136.8 mW at TT with each partition's
-25.7 mW from its own run), the sign-off command reads 1.66% on VDD and
-1.17% on VSS, the worst at ``u_bank0``, where the partition's current enters
-the grid. The partition's own drop (0.52% and 0.50%) comes on top, for
-2.18% and 1.67% in all. Before the M7 straps over the partitions, with
-stacks from the partitions' M6 pins straight to M9 every 10 um, the top's
-VDD drop read 4.47%: the current then ran along the partitions' 0.288 um M6
-pins to stacks twice as far apart.
+routed top, at the workload's power (136.9 mW at TT with each partition's
+25.7 mW from its own run), the sign-off command reads 2.21% on VDD and
+1.47% on VSS, the worst at ``u_bank3``, where the partition's current enters
+the grid. VDD misses the top's share. The partition's own drop (0.52% and
+0.50%) comes on top, for 2.73% and 1.97% in all, within the rail's 3%. With
+M9 straps of 4 um, which break the width rule, the top read 1.66% and
+1.17%. Before the M7 straps over the partitions, with stacks from the
+partitions' M6 pins straight to M9 every 10 um, the top's VDD drop read
+4.47%: the current then ran along the partitions' 0.288 um M6 pins to stacks
+twice as far apart.
 
 Clocking
 --------
@@ -317,13 +319,14 @@ nets into the partitions and the last hold misses.
      - 187 gcells over capacity before repair, the tightest at the mouth of
        the north arm channel
    * - setup and hold, sign-off, worst of every mode and corner
-     - +50.6 ps and +12.1 ps
+     - +50.5 ps and +12.1 ps
    * - flat timing across both levels, SS and FF
-     - +45.1 ps setup, +8.7 ps hold (FF)
+     - +44.9 ps setup, +8.7 ps hold (FF)
    * - clock arrival at SS, both levels
-     - 382.9 to 446.1 ps at every register and macro clock pin; 189.9 to
-       204.9 ps at the partition pins
+     - 384.2 to 447.2 ps at every register and macro clock pin; 190.5 to
+       205.4 ps at the partition pins
    * - static drop, top and both levels added
-     - 1.66% and 2.18% on VDD, 1.17% and 1.67% on VSS
+     - 2.21% and 2.73% on VDD, 1.47% and 1.97% on VSS
 
-The figures come from the top's fifth route (run record: top to GDS).
+The figures come from the top's sixth route (run record: top to GDS); the
+fifth, with 4 um M9 straps, gave the same timing within 0.1 ps.

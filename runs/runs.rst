@@ -132,6 +132,15 @@ router's violations.
      - 5 and 187 gcells
      - 0 and 54 (sign-off: 0)
      - 10,888 and 54,821 cells
+   * - ``kvc_top``, sixth route (:doc:`top_first_route`)
+     - sign-off, FAIL (VDD drop), OPEN (size)
+     - dc09126
+     - +50.5
+     - 0
+     - +12.1
+     - 187 gcells
+     - 54 (sign-off: 0)
+     - 54,821 cells
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by

@@ -3,9 +3,12 @@ Top to GDS
 
 The top was taken from the floorplan through the clock tree, routing and the
 final database with the routed partition's views (``make top-route``), and
-then through the whole sign-off command. Five layout runs were made. The
-fifth, from commit 47c6a79, gives SIGNOFF OPEN: every check passes but the
-locked size, which is listed as open.
+then through the whole sign-off command. Six layout runs were made. The
+fifth, from commit 47c6a79, gave SIGNOFF OPEN: every check passed but the
+locked size, which is listed as open. ``make signoff`` from a clean checkout
+rebuilt it to the same figures. The sixth, from commit dc09126, mends what
+a review of the supply grid found, and its top VDD drop then misses the
+top's share.
 
 First run: routing stopped at the channel's mouth
 -------------------------------------------------
@@ -246,8 +249,8 @@ against 3%.
 The routed top is drawn in ``kvc_top_route.png`` (``make top-route``) and the
 routed partition in ``kvc_bank_route.png`` (``make bank-route``).
 
-Sixth run: ``make signoff`` from a clean checkout
--------------------------------------------------
+``make signoff`` from a clean checkout
+--------------------------------------
 
 ``make signoff`` was run in a fresh clone at commit 3949558, alone on the
 machine, and took 56 minutes. Both levels rebuilt to the same figures as the
@@ -265,3 +268,58 @@ and +19.6 ps hold at SS, +8.7 ps hold at FF), the scan flush through all 20
 chains, the four-state check at both levels, the routed layout checks of
 both levels, the supply drop of both levels added (2.18% and 1.67%), the
 read bound (7 cycles) and the hazard compare (96 of 96 pairs, +81.2 ps).
+
+Sixth route: the supply grid after its review
+---------------------------------------------
+
+A review of the changed grid (design review, R19 to R22) found the 4 um M9
+straps over the 2 um maximum width that M8 and M9 share, which the kit's
+deck does not flag, and the top's LEF without M9 supply pins and blocked
+over the whole bounding box, the notch included. The M9 straps are now 2 um
+wide on the same centres and are the block's supply pins, and the top's LEF
+grows its shapes instead of blocking the box. Detailed routing and the
+repair after it came out as before (setup +37.9 ps, hold from -3.0 to
++12.6 ps, 70 pins over limits mended).
+
+The whole sign-off run failed only ``levels``, because the partition had been
+rebuilt for the hand-off views after its own sign-off, which then had not
+judged the new GDS; without the partitions' power the drop read 1.54%. The
+partition's sign-off was run again (SIGNOFF PASS, same figures), and then
+the top's ``levels``, ``power`` and ``ir`` alone:
+
+::
+
+  PASS  levels       1 of 1 items passed
+  PASS  power        136.86 mW
+  FAIL  ir           drop/VDD: 2.2133 % (at most 2), 15.5 mV at u_bank3 (281.286, 57.987)
+                     drop/VSS: 1.4666 % (at most 2)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - fifth route
+     - sixth route
+   * - M9 straps
+     - 4 um every 10 um for each supply
+     - 2 um every 10 um for each supply
+   * - setup and hold slack, worst mode and corner (ps)
+     - +50.6 and +12.1
+     - +50.5 and +12.1
+   * - static drop VDD / VSS, top
+     - 1.66% / 1.17%
+     - 2.21% / 1.47%
+   * - both levels added, VDD / VSS
+     - 2.18% / 1.67%
+     - 2.73% / 1.97%
+   * - DRC
+     - clean
+     - clean
+   * - flat timing, setup at SS and hold at FF (ps)
+     - +45.1 and +8.7
+     - +44.9 and +8.7
+
+The drop still meets the rail's 3% in all, but the top's VDD misses its 2%
+share. A second grid of 1.5 um straps of each supply, 1 um beside the first,
+was tried at the floorplan and pdngen laid only one of the two patterns; it
+was not taken further, and the grid stays at one 2 um strap of each supply.
