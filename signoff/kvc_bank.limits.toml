@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 42000
+cells = 22000
 
 [limits]
 ir_drop_pct = 1.0
@@ -35,3 +35,7 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeram_256x128 = 2.5
+
+[[goal]]
+figure = "die_area_um2"
+max = 17322.5

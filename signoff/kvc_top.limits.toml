@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 110000
 
 [limits]
 ir_drop_pct = 2.0
@@ -84,3 +84,11 @@ max = 32.0
 [[goal]]
 figure = "bench_att_read_cycles"
 max = 10.0
+
+[[goal]]
+figure = "bench_fill_cycles_per_beat"
+max = 1.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 172633.2
