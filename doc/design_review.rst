@@ -246,3 +246,110 @@ of M7 over a partition, where the top routes 4.4 mm of wire over
 supply pin of its partition in each orientation; the widths and spacings of
 the M7 and M8 straps; every bump on an M9 strap of its own supply; the drop
 shares of the two levels, which add with neither gap nor overlap.
+
+Review of the age limit
+-----------------------
+
+The age limit in the bank arbiter (specification, Age limit) was reviewed
+before its patch was written, against the move path edges, the refusal and
+re-issue at edge 4, the cancel rules, the fill and skid rules and the reset.
+Cases were worked cycle by cycle from the edge table, and the waits of the
+request buffer's head by an exhaustive search over arrivals, sub-banks, move
+writes and refusals.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R23
+     - moderate
+     - In-place shift by one under reads on every lane, one beat of moves 65
+       to 64, 66 to 65 and 67 to 66, edges from the first issue of the
+       first. 65 to 64 is refused at edge 2, re-issued at 4 and read at 6.
+       66 to 65, issued at 2, is cancelled at 4 by that refusal, issues
+       again at 8 with age 0, is refused at 10 and is read at 14, 12 cycles
+       after its first issue. 67 to 66, issued at 4, is cancelled at 5 and
+       again at 12 and is read at 22, 18 cycles after its first issue. The
+       interface promised every beat within 8 cycles of its first attempt,
+       and ``move_wait_cycles``, which restarts at a cancel, cannot show
+       the loss.
+     - Both documents bound the wait from the latest first issue (6 cycles
+       at most) and give this case for chains. A re-issue is never
+       cancelled, so every aged move read is written. A bound from the
+       first issue would need the top to keep a beat's age over a cancel,
+       which the change leaves out.
+     - ECO bench case: in-place shift by one with reads on every lane in
+       every cycle; FIGURE ``move_wait_cycles`` at most 8, each beat's wait
+       from its first issue and its cancels printed, the path finishes
+   * - R24
+     - moderate
+     - Lane 0 reads beat 0 of slot 0 in every cycle. A fill of slot 4 beat
+       0 follows, then an accept that moves slot 129 to slot 64. The fill
+       needs a cycle without a read of sub-bank 0 of bank 0 and never gets
+       one, so the remap waits for it and the move never issues while lane
+       0 reads, with or without the limit. The interface promised that a
+       path finishes while every lane reads in every cycle, and a beat per
+       cycle for fills into a bank that no move writes.
+     - Both documents state that reads of one sub-bank in every cycle hold
+       a fill of that sub-bank, the fills behind it and every later accept.
+       Closing the hold needs a wait limit for the head of the fill buffer,
+       ranked below an aged move read (a two-bit count in the bank, no
+       pin). With a limit of 4 cycles the head of the request buffer waits
+       up to 7 cycles instead of 5. Not part of the change.
+     - ECO bench case: lane 0 reads beat 0 of slot 0 in every cycle, a fill
+       of slot 4 beat 0, then an accept moving slot 129 to 64; no free
+       report while the reads last, the fill written and the free report
+       sent once they stop
+   * - R25
+     - moderate
+     - The interface bounded a read that contends only with moves of its
+       bank at 12 cycles. A read of slot 64 beat 7 on lane 0 just after an
+       in-place shift by one has marked its destinations is such a read.
+       The hazard stage holds it until move 65 to 64 writes beat 7, which
+       issues at least 6 cycles after beat 1 and writes 7 cycles after its
+       issue, so the read takes well over 12 cycles. A read with no earlier
+       read of its lane outstanding, on the other hand, never meets an aged
+       move read, because an aged read comes 4 cycles after a grant to the
+       same lane.
+     - The bound covers a read that waits for no pending move or fill of
+       its beat and no accept in decode, with its lane's return ready: its
+       data transfers within 4n + 12 cycles of its request, n being the
+       earlier reads of its lane not yet returned, and within 8 cycles when
+       n is 0.
+     - ECO bench case: single reads of bank 1 with nothing outstanding while
+       a path moves out of bank 1 (at most 8 cycles), then streamed reads
+       of lane 1 under the same path (at most 4n + 12); FIGURE
+       ``att_read_cycles`` unchanged
+   * - R26
+     - minor
+     - The specification's table of top units gave 3-entry return slices,
+       while the bank section and the package give four entries and four
+       credits (``RSP_SLICE_DEPTH`` = 4). A testbench written from the table
+       would let a lane hold three beats in flight, not four.
+     - The table gives 4-entry return slices.
+     - bench ``hazards``: back-to-back reads on every lane
+
+Checked and found sound: under reads on every lane a first issue refused at
+edge 2 is re-issued at edge 4 with age 4 and read at edge 6, never refused,
+because a move write in that cycle was issued at edge 1 on the other parity
+and uses the other sub-bank (L = 5), so the ages 8 to 15 never occur and the
+worst wait is 6 cycles; the head of the request buffer waits at most 5
+cycles, and a request with n ahead is granted within 4n + 6 cycles of its
+arrival (reached for even n); a waiting read keeps its reserved skid entry,
+neither the request buffer nor the skid buffer can overflow, and the return
+credits do not change; an older beat read at its re-issue after its
+successor was cancelled is correct, since the successor's write could not
+come before edge 9, and rule 1 keeps a younger move from passing an older
+one at the same destination; the age flops need no reset, because the bank
+clears its command valid and leaves reset one cycle after the top, so no
+command or age survives a reset; fills under a move write in every cycle
+wait only for the moves already accepted, because every later accept waits
+for them, and ``fill_cycles_per_beat`` is measured with nothing else running
+and does not change; the uncontended read stays at 7 cycles against the
+bound of 10; ``starved_path_cycles`` stays within 282, because each beat
+uses at most two command cycles of bank 1.

@@ -153,7 +153,8 @@ Without contention the data transfer follows the request transfer by at most
 10 cycles (the specification's read bound). Contention is any of these: a
 pending move or fill of the same beat, an accept in decode whose destination
 window holds the slot, a move write into the same sub-bank in the cycle of
-the read, or a lane whose return path is stalled.
+the read, a move read of the same bank that was refused once and comes back,
+or a lane whose return path is stalled.
 
 Outcome of a read. A read returns the content that its beat has at one cycle
 between its request transfer and its data transfer. Every move and every fill
@@ -167,15 +168,37 @@ writes a beat as a whole. In addition:
 * A read leaves the hazard stage only with a reserved entry of its bank's
   return skid buffer, so a read that has passed the hazard stage never waits
   for the return path before it reads the SRAM. It can still wait behind
-  earlier reads of its lane, so a read whose request transfers before an
-  accept's first word may return the content from before or after that
-  accept's moves.
+  earlier reads of its lane and behind moves of its bank, so a read whose
+  request transfers before an accept's first word may return the content
+  from before or after that accept's moves.
 * A read that meets a move or an accept in any other order may return the
   content from before or after it. This includes a read whose request
   transfers in the cycle of an accept's first or last word.
 
 A read of a slot that is free, or that an accept has freed before its free
 report, returns whatever the slot holds.
+
+Requests that meet in a bank. Attention reads, moves and fills of one bank
+share its SRAM, which does at most one read and one write in a cycle. The
+order in which the bank serves them is free within the bounds below. It
+changes when a read returns, and which of the contents that the rules above
+allow it returns, but nothing else. The bounds are:
+
+* A move reads each beat of its source within 8 cycles of the start of its
+  last attempt at that beat, whatever the reads of that bank. A read that
+  the bank refuses is sent again 4 cycles later within the same attempt and
+  is then always granted. A move starts a new attempt only when it writes
+  the source of an older move in a chain of compaction in place whose
+  attempt at the same beat was refused, repeated or put off, so in such a
+  chain a beat can be read more than 8 cycles after its first attempt (the
+  specification, Age limit, gives a case). A path finishes while every lane
+  reads in every cycle, unless its accept waits for a fill beat that such
+  reads hold (KV fills).
+* A read that waits for no pending move or fill of its beat and for no
+  accept in decode, on a lane whose ``att_rsp_ready`` stays high, transfers
+  its data within 4n + 12 cycles of its request, where n is the number of
+  earlier reads of its lane whose data has not transferred. With n = 0 only
+  a move write can delay it, by one cycle, so it transfers within 8 cycles.
 
 KV fills
 --------
@@ -195,9 +218,15 @@ until that move has written the beat, so the fill wins. A fill that
 arrives after an accept's last word, of a slot in the 64 slots from that
 accept's ``base_dst``, also waits until the accept has marked its
 destinations. Fills sustain one beat per cycle into one bank when no move
-writes that bank. A fill beat that transfers in the same cycle as an
-accept's last word counts as arriving before the accept, so the accept's
-moves see it.
+writes that bank and no read of that bank uses the sub-bank of the fill beat
+(bit 0 of its beat index). A fill beat waits while a move writes its bank or
+a read uses its sub-bank, so a lane that reads one sub-bank of its bank in
+every cycle holds a fill beat of that sub-bank for as long as it reads. The
+fill beats of that bank behind it wait as well. A later beat of that bank
+that finds the bank's four fill entries taken holds every fill beat after
+it, and an accept whose last word follows the held beat waits for it
+(Accept). A fill beat that transfers in the same cycle as an accept's last
+word counts as arriving before the accept, so the accept's moves see it.
 
 Packets in
 ----------

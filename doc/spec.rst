@@ -204,7 +204,7 @@ Top units
    * - report encoder
      - arbitrates and frames ``pkt_out``
    * - attention lanes
-     - request slices at the west edge and 3-entry return slices
+     - request slices at the west edge and 4-entry return slices
    * - reset and clock
      - reset synchronizer, reset pipeline, clock-gate and synchronizer
        wrappers
@@ -386,15 +386,13 @@ different sub-banks:
 * a move write in the write register is always granted;
 * the attention request at the head of the request buffer is granted the
   read unless the move write uses its sub-bank, in which case it waits a
-  cycle (the next move write has the other parity);
+  cycle (the next move write has the other parity), or an aged move read
+  takes the port (see Age limit below);
 * a move read is granted when no attention read is granted, and is otherwise
   refused (it is also refused if a move write uses its sub-bank, which the
   parity rule never allows and an assertion checks);
 * the fill buffer's head is written in a cycle with no move write and no read
   of its sub-bank.
-
-The arbiter is one module, and the beat's age arrives with the command, so
-an age limit can be added to it without new pins.
 
 The request buffer holds ``SKID_DEPTH`` requests, so it never overflows. The
 skid buffer holds ``SKID_DEPTH`` beats and sends to the lane's return slice
@@ -408,7 +406,259 @@ below 6 cannot stream one beat a cycle. A skid credit goes back to the top when 
 the skid buffer. The fill buffer holds ``FILL_DEPTH`` = 4 beats, which covers
 the four-cycle credit loop (beat leaves the top, bank write register, macro
 write and credit register, credit in the top), so one bank takes a fill beat
-in every cycle. A fill credit goes back when a fill beat is written.
+in every cycle while no move writes it and no read uses the fill's
+sub-bank. A fill credit goes back when a fill beat is written.
+
+Age limit
+~~~~~~~~~
+
+Without a limit a move read loses the port to every attention read that it
+meets, so a lane that reads its bank in every cycle holds that bank's moves
+for as long as it reads. The age limit bounds the wait of every move beat,
+from its latest first issue (age 0) to the grant of its read, at 8 cycles
+while attention reads arrive on every lane in every cycle. It covers move
+reads only. Under such reads the cancels in a chain of compaction in place
+still cost time, and a fill and the accepts after it can still be held, as
+the paragraphs on ordering and fills below state.
+
+Age. The age is the command's ``mv_age``, the number of cycles since the
+beat's first issue. The top sends 0 with a first issue and adds 4 at each
+re-issue, saturating at 15. The bank samples the age with the rest of the
+command in its command register at edge 1, and the arbiter compares this
+registered value in the cycle that ends at edge 2. A beat that is cancelled
+before its read goes back to waiting in the move table. When it is chosen
+again it leaves as a first issue with age 0, because the move table keeps
+no age, and its wait is counted again from that issue.
+
+.. list-table:: A beat refused at its first issue, edges counted from that issue
+   :header-rows: 1
+
+   * - edge
+     - event
+     - age of the command
+   * - 0
+     - the first issue leaves the top
+     - 0
+   * - 1
+     - bank command register, age sampled
+     - 0
+   * - 2
+     - an attention read takes the port, refusal flag registered
+     - 0
+   * - 3
+     - the refusal reaches the top
+     - 0
+   * - 4
+     - the re-issue leaves the top
+     - 4
+   * - 5
+     - bank command register, age sampled
+     - 4
+   * - 6
+     - the aged move read is granted and the macro samples it
+     - 4
+
+Threshold. A refusal is known in the top at edge 3 and the re-issue leaves
+at edge 4, so every refusal adds 4 cycles, and a beat read at its n-th
+re-issue waits 2 + 4n cycles from its first issue. Only a read at the first
+issue or at the first re-issue falls within 8 cycles (at edges 2 and 6), so
+the first re-issue must not be refused. A move read is therefore aged when
+its command is valid and its registered age is 4 or more, and an aged move
+read takes the port ahead of the attention read. A threshold of 8 would
+allow a second refusal and a wait of 10 cycles. An aged move read is never
+refused, because the attention read yields to it and a move write never
+uses its sub-bank. The worst wait is 6 cycles, and the ages 8, 12 and 15 no
+longer occur.
+
+The compare is the OR of bits 3 and 2 of the registered age, which enters
+the attention read's grant as one more term. The term comes from flops
+through one gate, so it reaches the grant early and adds only an input to
+the last gate of the path from the request buffer to the SRAM address. The
+move read's grant, the read address and the fill rule follow from the
+attention grant and do not change.
+Bits 1 and 0 of the age stay unread. Synthesis removed the age register
+while the age was unread, so the change restores the flops of bits 3 and 2.
+They need no reset, because the compare acts only together with the
+registered command valid, which reset clears. No pin and no other state is
+added. The change touches about five cells of a bank, well within the limit
+of 326 changed and added cells (3% of the routed partition's 10,888).
+
+Waiting reads. An attention read that yields to an aged move read stays at
+the head of the request buffer and is arbitrated again in the next cycle. An
+aged move read comes only four cycles after the bank granted an attention
+read, so once the head has waited four cycles only a move write can hold it,
+and a move write uses the head's sub-bank in every other cycle at most. The
+head therefore waits at most 5 cycles (4 for aged move reads and 1 for a
+move write), where it waited at most 1 without the limit. A request that
+finds n requests ahead of it in the buffer is granted within 4n + 6 cycles
+of its arrival, so a lane that reads in every cycle still gets at least one
+grant in four cycles on average. Every request in the buffer reserved its
+skid entry when it left the hazard stage, so the buffer of ``SKID_DEPTH``
+requests cannot overflow however long they wait. The entry stays reserved
+while the request waits, and its credit returns when the beat leaves the
+skid buffer, as before. Once the lane's credits run out, the hazard stage
+holds its next request. The read bound that results is given in the
+interface specification (Attention reads).
+
+Requests that meet. In a cycle of parity p a move read uses sub-bank p and a
+move write uses the other sub-bank, because L is odd. A new move read is one
+of age 0. The first two rows below are the change, and the others are as
+before. A fill that is not written waits in the fill buffer, and without an
+attention read a move read of either age is granted as before.
+
+.. list-table:: Grants in one bank in a cycle of parity p, with an attention read at the head of the request buffer
+   :header-rows: 1
+
+   * - move read
+     - move write
+     - attention read
+     - read granted
+     - write granted
+     - not granted
+   * - aged
+     - none
+     - either sub-bank
+     - move read
+     - fill, if on the other sub-bank
+     - attention read waits
+   * - aged
+     - present
+     - either sub-bank
+     - move read
+     - move write
+     - attention read waits
+   * - new
+     - none
+     - sub-bank p
+     - attention read
+     - fill, if on the other sub-bank
+     - move read refused
+   * - new
+     - present
+     - sub-bank p
+     - attention read
+     - move write
+     - move read refused
+   * - new
+     - present
+     - other sub-bank
+     - move read
+     - move write
+     - attention read waits
+   * - new
+     - none
+     - other sub-bank
+     - attention read
+     - fill, if on sub-bank p
+     - move read refused
+
+Reset. A reset discards every beat command in flight, re-issues included,
+and empties the move table, so no age survives it and every beat after the
+release starts with age 0 at its first issue. The partition leaves reset
+with its command valid cleared, so the age flops, which reset leaves as they
+are, cannot make a move read aged. The SRAM content after a reset during a
+transfer is as the interface specification (Reset) states.
+
+Ordering. Rules 1 to 3 and the cancel chain do not change. A refusal still
+reaches the top at edge 3 and its re-issue still leaves at edge 4, but the
+re-issue is now always read, so refusals come only from first issues. A
+re-issue is never cancelled. A first issue is cancelled by its edge 2
+whenever its predecessor's latest choice of the beat was refused, cancelled
+or dropped, and only a first issue that was not cancelled is re-issued, so
+a re-issue always follows a predecessor issue that was read and kept. Every
+aged move read is therefore written.
+
+The top still cancels a successor whose predecessor is refused, although
+the predecessor's re-issue now reads at edge 6 and the successor's write
+cannot come before edge 9. Each cancel costs the successor a new first
+issue, which reads its bank again. The table below follows one beat of an
+in-place shift by one under reads on every lane, with edges counted from
+the first issue of the oldest move.
+
+.. list-table:: One beat of moves 65 to 64, 66 to 65 and 67 to 66 under reads on every lane
+   :header-rows: 1
+
+   * - move
+     - issues (edge, outcome)
+     - read
+     - wait from the first issue
+   * - 65 to 64
+     - 0 refused, 4 re-issue
+     - 6
+     - 6
+   * - 66 to 65
+     - 2 cancelled at 4, 8 refused, 12 re-issue
+     - 14
+     - 12
+   * - 67 to 66
+     - 4 cancelled at 5, 10 cancelled at 12, 16 refused, 20 re-issue
+     - 22
+     - 18
+
+Each link of the chain reads its beat 8 cycles after its predecessor, and
+its wait from its latest first issue stays at 6 cycles. The chain keeps
+moving, where without the limit a predecessor refused at every re-issue held
+the whole chain. A bound from the first issue would need the top to keep a
+beat's age over a cancel, which this change does not make.
+
+Fills. A fill beat is written only in a cycle with no move write into its
+bank and no read of its sub-bank, and the limit does not change that. A
+lane that reads one sub-bank of its bank in every cycle therefore holds a
+fill beat of that sub-bank, and the fills behind it in the bank's fill
+buffer, for as long as it reads, with or without the limit. The remap
+ranks an accept only after every older fill beat is written (Accept and
+move flow), so such reads also hold every later accept and its path. Reads
+that alternate sub-banks, as the reads of a whole slot do, leave the fill
+every other cycle. Closing the hold would need a wait limit for the head of
+the fill buffer as well, which this change does not make.
+
+Top. The top needs no change. It already sends the age with every command
+and re-issues a refused beat at edge 4 with its age advanced by 4. The limit
+only removes the refusal of re-issues, which the top handles like any other
+refusal, so its cancel and re-issue logic stays as it is. The pins and their
+timing, the hazard stage and the skid credits are unchanged.
+
+Verification. The testbench prints the figures below, and each must meet
+its bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 10 18
+
+   * - figure
+     - measured on
+     - bound
+     - without the limit
+   * - ``starved_path_cycles``
+     - lane 1 reads bank 1 in every cycle while a 16-slot path moves out of
+       bank 1, cycles from the accept to the free report
+     - 282
+     - 2,143
+   * - ``move_wait_cycles``
+     - every move beat of the run, cycles from the edge at which its last
+       first issue (age 0) leaves the top to the edge at which the macro
+       samples its read
+     - 8
+     - not bounded
+   * - ``att_read_cycles``
+     - reads with nothing else running
+     - 10
+     - 7
+
+Each of the path's 128 beats uses at most two command cycles of bank 1, a
+refused first issue and its re-issue, where one suffices without reads. A
+16-slot path out of bank 0 into every bank, under the same reads of bank 1,
+takes 154 cycles in the testbench with no move read refused, so the bound is
+154 + 128 = 282. A cancel ends the count of ``move_wait_cycles``, and the
+beat's next issue starts a new one. The figure is 2 + 4n for a read at the
+n-th re-issue, so it is 6 in any run that refuses a first issue. In the
+in-place shift by one under reads on every lane the testbench also prints
+each beat's wait from its first issue and its number of cancels, which have
+no bound, and the path must finish. In the
+bank, an aged move read is never refused and the head of the request buffer
+never waits more than 5 cycles, and both can be checked there. The reference
+model is untimed and applies each accept's moves at its last word, so the
+age limit changes none of its outputs.
 
 Latency
 -------
@@ -416,7 +666,7 @@ Latency
 The attention read path is: request slice at the west edge, hazard stage,
 bank request register, arbiter and SRAM address, SRAM read register, parity
 and skid output register, return slice at the west edge. The data transfer
-follows the request transfer by 8 cycles without contention, within the
+follows the request transfer by 7 cycles without contention, within the
 specification's bound of 10.
 
 Clocking and reset
