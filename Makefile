@@ -12,6 +12,7 @@ include model/model.mk
 include flow/checks/checks.mk
 include flow/checks/targets.mk
 include flow/flat/flat.mk
+include flow/eco/eco.mk
 
 .PHONY: help test test-function test-sim test-unit test-flow test-early test-checks signoff handoff
 
@@ -48,31 +49,89 @@ test-checks: bank-check
 # step before wrote. Every check runs, and any failure fails the target.
 SIGNOFF_CHECKS = flat-timing scan-flush xcheck bank-routed-check top-routed-check targets-check
 
+SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check
+
+# the age-limit change follows the frozen design: its partition is changed on the routed database,
+# and the top is judged again with the changed partition's views
 signoff:
 	$(MAKE) --no-print-directory bank-abstract
 	$(MAKE) --no-print-directory top-route
+	$(MAKE) --no-print-directory bank-eco-abstract
 	status=0; \
 	$(SIGNOFF) run signoff/kvc_bank.toml || status=1; \
 	$(SIGNOFF) run signoff/kvc_top.toml || status=1; \
-	for check in $(SIGNOFF_CHECKS); do \
+	$(SIGNOFF) run signoff/kvc_bank_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/kvc_top_eco.toml || status=1; \
+	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
 
-# hand-off views: GDS, netlist, SPEF, constraints, LEF and timing views of each level, from the
-# routed databases
+# hand-off views of both levels: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for
+# each corner, the constraints of each mode and the partition's port budgets, with a MANIFEST of every
+# file, its checksum and what built it. Each step runs in a make of its own, so that the top's copy of
+# the partition's views takes the ones that the step before wrote. handoff-pack reads the folders below,
+# which a later stage can point at its own results and views.
 HANDOFF = $(BUILD)/handoff
+HANDOFF_LOGS = $(HANDOFF)-logs
+BANK_HANDOFF_RESULTS ?= $(BANK_RESULTS)
+BANK_HANDOFF_ABSTRACT ?= $(BANK_ABSTRACT)
+TOP_HANDOFF_RESULTS ?= $(TOP_RESULTS)
+TOP_HANDOFF_ABSTRACT ?= $(TOP_ABSTRACT)
 
-handoff: bank-abstract top-abstract
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/kvc_bank $(HANDOFF)/kvc_top
-	cp $(addprefix $(BANK_RESULTS)/6_final.,gds v spef) $(HANDOFF)/kvc_bank
-	cp $(BANK_ABSTRACT)/kvc_bank.lef $(BANK_ABSTRACT)/kvc_bank_*.lib $(HANDOFF)/kvc_bank
-	cp constraints/kvc_bank.func.sdc constraints/kvc_bank.shift.sdc $(HANDOFF)/kvc_bank
-	cp $(addprefix $(TOP_RESULTS)/6_final.,gds v spef) $(HANDOFF)/kvc_top
-	cp $(TOP_ABSTRACT)/kvc_top.lef $(TOP_ABSTRACT)/kvc_top_*.lib $(HANDOFF)/kvc_top
-	cp constraints/kvc_top.func.sdc constraints/kvc_top.shift.sdc $(HANDOFF)/kvc_top
-	cd $(HANDOFF) && for level in kvc_bank kvc_top; do \
-	  for ext in gds v spef; do mv $$level/6_final.$$ext $$level/$$level.$$ext; done; \
-	done
-	ls -l $(HANDOFF)/*
+.PHONY: handoff-pack
+handoff:
+	$(MAKE) --no-print-directory bank-abstract
+	$(MAKE) --no-print-directory top-abstract
+	$(MAKE) --no-print-directory handoff-pack
+
+# the hand-off of the design with the age limit: the changed partition, and the top's views with it
+.PHONY: handoff-eco
+handoff-eco:
+	$(MAKE) --no-print-directory bank-eco-abstract
+	$(MAKE) --no-print-directory top-abstract TOP_ABSTRACT=$(ECO_BUILD)/top_abstract TOP_ABSTRACT_BANK_VIEWS=$(ECO_ABSTRACT)
+	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(ECO_RESULTS) BANK_HANDOFF_ABSTRACT=$(ECO_ABSTRACT) \
+	  TOP_HANDOFF_ABSTRACT=$(ECO_BUILD)/top_abstract HANDOFF=$(BUILD)/handoff_eco
+
+# one file of the hand-off and its line in the MANIFEST: $(1) file, $(2) source, $(3) what built it
+handoff_put = cp $(2) $(HANDOFF)/$(1) && printf '%s\t%s\t%s\n' "$(1)" "$(3)" "$(2)" >> $(HANDOFF_LOGS)/manifest
+
+# $(1) level, $(2) results of its routed database, $(3) its views
+define handoff_level
+mkdir -p $(HANDOFF)/$(1)
+$(call handoff_put,$(1)/$(1).gds,$(2)/6_final.gds,final stage of the layout flow: GDS merge)
+$(call handoff_put,$(1)/$(1).v,$(2)/6_final.v,final stage of the layout flow: netlist of the routed database)
+$(call handoff_put,$(1)/$(1).lef,$(3)/$(1).lef,flow/scripts/abstract.tcl: abstract of the routed database)
+for mode in $(ABSTRACT_MODES); do \
+  $(call handoff_put,$(1)/$(1).$$mode.sdc,constraints/$(1).$$mode.sdc,constraints of mode $$mode) || exit 1; \
+  for corner in $(ABSTRACT_CORNERS); do \
+    view=$$(echo $$corner | tr A-Z a-z); \
+    [ $$mode = func ] || view=$${mode}_$$view; \
+    $(call handoff_put,$(1)/$(1)_$$view.lib,$(3)/$(1)_$$view.lib,flow/scripts/abstract.tcl: timing model of mode $$mode at corner $$corner from the routed database and its SPEF) || exit 1; \
+  done; \
+done
+for corner in $(ABSTRACT_CORNERS); do \
+  file=$(1)/$(1)_$$(echo $$corner | tr A-Z a-z).spef; \
+  SPEF_DB=$(2)/6_final.odb SPEF_CORNER=$$corner SPEF_OUT=$(HANDOFF)/$$file \
+    $(PNR_RUN) flow/scripts/extract_spef.tcl > $(HANDOFF_LOGS)/$(1).$$corner.spef.log 2>&1 || exit 1; \
+  printf '%s\t%s\t%s\n' $$file "flow/scripts/extract_spef.tcl: extraction at corner $$corner" $(2)/6_final.odb >> $(HANDOFF_LOGS)/manifest; \
+done
+endef
+
+# the MANIFEST must list every file of the hand-off, and nothing else
+handoff-pack:
+	rm -rf $(HANDOFF) $(HANDOFF_LOGS)
+	mkdir -p $(HANDOFF) $(HANDOFF_LOGS)
+	$(call handoff_level,kvc_bank,$(BANK_HANDOFF_RESULTS),$(BANK_HANDOFF_ABSTRACT))
+	$(call handoff_level,kvc_top,$(TOP_HANDOFF_RESULTS),$(TOP_HANDOFF_ABSTRACT))
+	$(PYTHON) flow/scripts/port_budgets.py --config signoff/kvc_bank.toml --netlist $(HANDOFF)/kvc_bank/kvc_bank.v \
+	  --out $(HANDOFF)/kvc_bank/kvc_bank.budgets.csv
+	printf '%s\t%s\t%s\n' kvc_bank/kvc_bank.budgets.csv "flow/scripts/port_budgets.py: port budgets of each mode" \
+	  "signoff/kvc_bank.toml and constraints/kvc_bank.*.sdc" >> $(HANDOFF_LOGS)/manifest
+	{ printf 'packed at commit %s%s\n' $$(git rev-parse --short HEAD) "$$(git diff --quiet HEAD || echo ', with changes not committed')"; \
+	  printf 'file\tmd5\tbuilt by\tfrom\n'; \
+	  while IFS=$$'\t' read -r file how source; do \
+	    printf '%s\t%s\t%s\t%s\n' "$$file" $$(md5sum < $(HANDOFF)/$$file | cut -d' ' -f1) "$$how" "$${source#$(CURDIR)/}"; \
+	  done < $(HANDOFF_LOGS)/manifest; } > $(HANDOFF)/MANIFEST
+	diff <(cd $(HANDOFF) && find . -type f ! -name MANIFEST | sed 's|^\./||' | sort) <(tail -n +3 $(HANDOFF)/MANIFEST | cut -f1 | sort)
+	column -t -s $$'\t' $(HANDOFF)/MANIFEST

@@ -7,6 +7,9 @@ endif
 ifeq ($(origin content_stamp),undefined)
 include $(BANK_ROOT)/flow/stamp.mk
 endif
+ifeq ($(origin abstract_views),undefined)
+include $(BANK_ROOT)/flow/abstract.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -138,16 +141,9 @@ bank-equivalence:
 	cd $$(realpath $(BANK_EQ)) && $(EQUIV_RUN) $(notdir $(EQUIV_JOB)) > equivalence.log 2>&1; \
 	  status=$$?; tail -5 equivalence.log; exit $$status
 
-# views of the routed bank for the top: a LEF, and a timing view per corner, each in its own session
-# from the mission-mode constraints without their driving cells
+# views of the routed bank for the top: its LEF, and a timing view for each mode and corner
 BANK_ABSTRACT = $(BANK_BUILD)/abstract
 
 .PHONY: bank-abstract
 bank-abstract: bank-route
-	mkdir -p $(BANK_ABSTRACT)
-	grep -v set_driving_cell $(BANK_ROOT)/constraints/kvc_bank.func.sdc > $(BANK_ABSTRACT)/kvc_bank.abstract.sdc
-	for corner in SS TT FF; do \
-	  cd $(BANK_ROOT) && ABSTRACT_DESIGN=kvc_bank ABSTRACT_RESULTS=$(BANK_RESULTS) ABSTRACT_OUT=$(BANK_ABSTRACT) \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_LEF_OPTIONS="-bloat_occupied_layers" ABSTRACT_SDC=$(BANK_ABSTRACT)/kvc_bank.abstract.sdc ABSTRACT_MACRO_LIBS=$(BANK_MACRO_LIB) \
-	    $(PNR_RUN) flow/scripts/abstract.tcl > $(BANK_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
-	done
+	$(call abstract_views,kvc_bank,$(BANK_RESULTS),$(BANK_ABSTRACT),-bloat_occupied_layers,$(BANK_MACRO_LIB))

@@ -18,11 +18,11 @@ set_propagated_clock [all_clocks]
 
 # the level above delivers the clock at the pin, so no source latency goes into the arcs
 set_clock_latency -source 0 [all_clocks]
-set design $::env(ABSTRACT_DESIGN)
-set name [string tolower $corner]
-write_timing_model -library_name ${design}_$name $::env(ABSTRACT_OUT)/${design}_$name.lib
+set lib $::env(ABSTRACT_LIB)
+write_timing_model -library_name [file rootname [file tail $lib]] $lib
+
 # a rectangular partition is blocked over the whole die on its layers; the top grows its shapes
 # instead, so that the notch stays open for the router that stands in it
-if {$corner eq "SS"} {
-  write_abstract_lef {*}$::env(ABSTRACT_LEF_OPTIONS) $::env(ABSTRACT_OUT)/$design.lef
+if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
+  write_abstract_lef {*}$::env(ABSTRACT_LEF_OPTIONS) $::env(ABSTRACT_LEF)
 }

@@ -18,7 +18,8 @@ route in `runs/runs.rst`, commit 47c6a79).
 The specification is in `doc/` (the design in `spec.rst`, the ports,
 packets and registers in `interface.rst`, the review table in
 `design_review.rst`, the floorplans in `floorplan_bank.rst` and
-`floorplan_top.rst`). The tools that run each step, and their versions, are
+`floorplan_top.rst`, the notes for the chip's integration in
+`integration.rst`). The tools that run each step, and their versions, are
 listed in `tools/README.rst`.
 
 ## Status
@@ -84,9 +85,10 @@ Open:
 - The age limit in the bank arbiter, the planned ECO, has not been made. Until
   then a move beat can be starved by attention reads on its bank for as long
   as they last (bench figure `starved_path_cycles`, 2,143).
-- The partition's timing views are written under mission-mode constraints
-  (scan enable at 0), so the top's shift-mode timing sees no scan paths
-  inside a partition; the flat run times them.
+- The top's flow and its sign-off read the partition's mission-mode timing
+  views (scan enable at 0) in both modes, so the top's shift-mode timing sees
+  no scan paths inside a partition; the flat run times them. The shift-mode
+  views of both levels go only into the hand-off.
 - Two mutants of `kvc_bank` survive (28 of 30 caught, 20 of 20 in control
   logic): `err_slot[4]` stuck in cycles without a parity error, which the top
   never reads, and `data_move_q` not cleared by reset, which reloads the move
@@ -115,8 +117,8 @@ counts as signed off. The flow is OpenROAD-flow-scripts in `$FLOW_HOME`.
 | --- | --- |
 | `make test` | the CI checks: bench, design, coverage and mutants at both levels; the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then flat timing, the scan flush, the four-state check and the checks of the routed layouts against the targets; outside CI, about an hour |
-| `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` writes the partition's LEF and a timing view per corner |
-| `make handoff` | GDS, netlist, SPEF and constraints of both levels and the partition's LEF and timing views, in `build/handoff` |
+| `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` and `make top-abstract` write each level's LEF and a timing view for each mode and corner |
+| `make handoff` | the views of both levels for the chip in `build/handoff`: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for each corner, constraints for each mode, the partition's port budgets and a MANIFEST; `make handoff-pack` packs them alone, from the folders in `BANK_HANDOFF_RESULTS`, `BANK_HANDOFF_ABSTRACT`, `TOP_HANDOFF_RESULTS` and `TOP_HANDOFF_ABSTRACT` (the flows' own by default) |
 | `make flat-timing` | flat timing across both levels from the sign-off command's netlists and parasitics |
 | `make scan-flush`, `make xcheck` | the scan flush on the routed netlists; the four-state check after reset |
 | `make bank-routed-check`, `make top-routed-check`, `make targets-check` | the targets that the sign-off command does not measure |
