@@ -1,6 +1,6 @@
 diff -ruN a/rtl/kvc_bank_arbiter.sv b/rtl/kvc_bank_arbiter.sv
---- a/rtl/kvc_bank_arbiter.sv	2026-12-23 09:09:47.186475128 +0000
-+++ b/rtl/kvc_bank_arbiter.sv	2026-12-23 09:09:47.190631618 +0000
+--- a/rtl/kvc_bank_arbiter.sv
++++ b/rtl/kvc_bank_arbiter.sv
 @@ -4,10 +4,7 @@
  
    input  logic       move_read_valid,
@@ -20,7 +20,7 @@ diff -ruN a/rtl/kvc_bank_arbiter.sv b/rtl/kvc_bank_arbiter.sv
    logic read_valid;
    logic read_sub_bank;
  
-+  // a re-issue (age 4 or more) takes the port ahead of the attention read, so no beat is refused twice
++  // a re-issue (age 4 or more) takes the port ahead of the attention read, so it is never refused
 +  assign move_read_aged = move_read_valid & (move_age >= 4'd4);
 +
    // reads

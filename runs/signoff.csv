@@ -15,6 +15,23 @@ kvc_bank,setup_slack_ns,0.113491
 kvc_bank,synth_cells,10893
 kvc_bank,timed_endpoints,31778
 kvc_bank,wire_length_um,201946
+kvc_bank_eco,bench_att_read_cycles,7
+kvc_bank_eco,bench_fill_cycles_per_beat,1
+kvc_bank_eco,bench_path16_cycles,32
+kvc_bank_eco,bench_starved_path_cycles,281
+kvc_bank_eco,cell_area_um2,3240.58
+kvc_bank_eco,core_area_um2,16422.9
+kvc_bank_eco,die_area_um2,17322.4
+kvc_bank_eco,eco_cells_pct,0.87156
+kvc_bank_eco,excepted_endpoints,0
+kvc_bank_eco,exceptions,1
+kvc_bank_eco,hold_slack_ns,0.008691
+kvc_bank_eco,period_ns,1
+kvc_bank_eco,power_mw,25.9117
+kvc_bank_eco,setup_slack_ns,0.028367
+kvc_bank_eco,synth_cells,10905
+kvc_bank_eco,timed_endpoints,31788
+kvc_bank_eco,wire_length_um,202922
 kvc_top,bench_att_read_cycles,7
 kvc_top,bench_fill_cycles_per_beat,1
 kvc_top,bench_path16_cycles,32

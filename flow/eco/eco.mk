@@ -114,3 +114,15 @@ flat-timing-eco:
 
 scan-flush-eco:
 	$(MAKE) --no-print-directory scan-flush SCAN_BANK_NETLIST=$(ECO_RESULTS)/6_final.v SCAN_BUILD=$(ECO_BUILD)/scan_sim
+
+# the pipeline model with the age limit, on a copy of the models with the change's own patch (outside
+# CI, like make model)
+ECO_MODEL = $(ECO_BUILD)/model
+
+.PHONY: model-eco
+model-eco:
+	rm -rf $(ECO_MODEL)
+	mkdir -p $(ECO_MODEL)
+	cp -r $(ECO_ROOT)/model $(ECO_MODEL)
+	patch -d $(ECO_MODEL) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_ROOT)/eco/model/pipeline.patch
+	$(MAKE) --no-print-directory -C $(ECO_MODEL) -f model/model.mk model model-faults
