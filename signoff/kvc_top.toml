@@ -70,38 +70,38 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's scan flops are swapped in after the floorplan and its chains 16 to 19 are stitched after global placement; the RTL ties their outputs low"
 
-# supply bumps on M9: a 50 um grid for each supply, on the straps of its own net, VSS offset by
-# 25 um in x and y; none in the notch
+# supply bumps on M9: a 50 um grid for each supply, centred on straps of its own net (their pitch
+# is 50/9 um, so the grid steps 50.004 um in x), VSS offset by 25 um in x and y; none in the notch
 [power]
 sources.VDD = [
-  ["M9", 5.5, 15.5], ["M9", 55.5, 15.5], ["M9", 105.5, 15.5], ["M9", 155.5, 15.5],
-  ["M9", 205.5, 15.5], ["M9", 255.5, 15.5], ["M9", 305.5, 15.5], ["M9", 355.5, 15.5],
-  ["M9", 5.5, 65.5], ["M9", 55.5, 65.5], ["M9", 105.5, 65.5], ["M9", 155.5, 65.5],
-  ["M9", 205.5, 65.5], ["M9", 255.5, 65.5], ["M9", 305.5, 65.5], ["M9", 355.5, 65.5],
-  ["M9", 5.5, 115.5], ["M9", 55.5, 115.5], ["M9", 105.5, 115.5], ["M9", 155.5, 115.5],
-  ["M9", 205.5, 115.5], ["M9", 255.5, 115.5], ["M9", 305.5, 115.5], ["M9", 355.5, 115.5],
-  ["M9", 5.5, 165.5], ["M9", 55.5, 165.5], ["M9", 105.5, 165.5], ["M9", 155.5, 165.5],
-  ["M9", 205.5, 165.5], ["M9", 255.5, 165.5], ["M9", 305.5, 165.5], ["M9", 355.5, 165.5],
-  ["M9", 5.5, 215.5], ["M9", 55.5, 215.5], ["M9", 105.5, 215.5], ["M9", 155.5, 215.5],
-  ["M9", 205.5, 215.5], ["M9", 255.5, 215.5], ["M9", 305.5, 215.5], ["M9", 355.5, 215.5],
-  ["M9", 5.5, 265.5], ["M9", 55.5, 265.5], ["M9", 105.5, 265.5], ["M9", 155.5, 265.5],
-  ["M9", 5.5, 315.5], ["M9", 55.5, 315.5], ["M9", 105.5, 315.5], ["M9", 155.5, 315.5],
-  ["M9", 5.5, 365.5], ["M9", 55.5, 365.5], ["M9", 105.5, 365.5], ["M9", 155.5, 365.5],
-  ["M9", 5.5, 415.5], ["M9", 55.5, 415.5], ["M9", 105.5, 415.5], ["M9", 155.5, 415.5],
-  ["M9", 5.5, 465.5], ["M9", 55.5, 465.5], ["M9", 105.5, 465.5], ["M9", 155.5, 465.5],
+  ["M9", 4.19, 15.5], ["M9", 54.194, 15.5], ["M9", 104.198, 15.5], ["M9", 154.202, 15.5],
+  ["M9", 204.206, 15.5], ["M9", 254.21, 15.5], ["M9", 304.214, 15.5], ["M9", 354.218, 15.5],
+  ["M9", 4.19, 65.5], ["M9", 54.194, 65.5], ["M9", 104.198, 65.5], ["M9", 154.202, 65.5],
+  ["M9", 204.206, 65.5], ["M9", 254.21, 65.5], ["M9", 304.214, 65.5], ["M9", 354.218, 65.5],
+  ["M9", 4.19, 115.5], ["M9", 54.194, 115.5], ["M9", 104.198, 115.5], ["M9", 154.202, 115.5],
+  ["M9", 204.206, 115.5], ["M9", 254.21, 115.5], ["M9", 304.214, 115.5], ["M9", 354.218, 115.5],
+  ["M9", 4.19, 165.5], ["M9", 54.194, 165.5], ["M9", 104.198, 165.5], ["M9", 154.202, 165.5],
+  ["M9", 204.206, 165.5], ["M9", 254.21, 165.5], ["M9", 304.214, 165.5], ["M9", 354.218, 165.5],
+  ["M9", 4.19, 215.5], ["M9", 54.194, 215.5], ["M9", 104.198, 215.5], ["M9", 154.202, 215.5],
+  ["M9", 204.206, 215.5], ["M9", 254.21, 215.5], ["M9", 304.214, 215.5], ["M9", 354.218, 215.5],
+  ["M9", 4.19, 265.5], ["M9", 54.194, 265.5], ["M9", 104.198, 265.5], ["M9", 154.202, 265.5],
+  ["M9", 4.19, 315.5], ["M9", 54.194, 315.5], ["M9", 104.198, 315.5], ["M9", 154.202, 315.5],
+  ["M9", 4.19, 365.5], ["M9", 54.194, 365.5], ["M9", 104.198, 365.5], ["M9", 154.202, 365.5],
+  ["M9", 4.19, 415.5], ["M9", 54.194, 415.5], ["M9", 104.198, 415.5], ["M9", 154.202, 415.5],
+  ["M9", 4.19, 465.5], ["M9", 54.194, 465.5], ["M9", 104.198, 465.5], ["M9", 154.202, 465.5],
 ]
 sources.VSS = [
-  ["M9", 30.5, 40.5], ["M9", 80.5, 40.5], ["M9", 130.5, 40.5], ["M9", 180.5, 40.5],
-  ["M9", 230.5, 40.5], ["M9", 280.5, 40.5], ["M9", 330.5, 40.5], ["M9", 30.5, 90.5],
-  ["M9", 80.5, 90.5], ["M9", 130.5, 90.5], ["M9", 180.5, 90.5], ["M9", 230.5, 90.5],
-  ["M9", 280.5, 90.5], ["M9", 330.5, 90.5], ["M9", 30.5, 140.5], ["M9", 80.5, 140.5],
-  ["M9", 130.5, 140.5], ["M9", 180.5, 140.5], ["M9", 230.5, 140.5], ["M9", 280.5, 140.5],
-  ["M9", 330.5, 140.5], ["M9", 30.5, 190.5], ["M9", 80.5, 190.5], ["M9", 130.5, 190.5],
-  ["M9", 180.5, 190.5], ["M9", 230.5, 190.5], ["M9", 280.5, 190.5], ["M9", 330.5, 190.5],
-  ["M9", 30.5, 240.5], ["M9", 80.5, 240.5], ["M9", 130.5, 240.5], ["M9", 180.5, 240.5],
-  ["M9", 230.5, 240.5], ["M9", 280.5, 240.5], ["M9", 330.5, 240.5], ["M9", 30.5, 290.5],
-  ["M9", 80.5, 290.5], ["M9", 130.5, 290.5], ["M9", 180.5, 290.5], ["M9", 30.5, 340.5],
-  ["M9", 80.5, 340.5], ["M9", 130.5, 340.5], ["M9", 180.5, 340.5], ["M9", 30.5, 390.5],
-  ["M9", 80.5, 390.5], ["M9", 130.5, 390.5], ["M9", 180.5, 390.5], ["M9", 30.5, 440.5],
-  ["M9", 80.5, 440.5], ["M9", 130.5, 440.5], ["M9", 180.5, 440.5],
+  ["M9", 29.192, 40.5], ["M9", 79.196, 40.5], ["M9", 129.2, 40.5], ["M9", 179.204, 40.5],
+  ["M9", 229.208, 40.5], ["M9", 279.212, 40.5], ["M9", 329.216, 40.5], ["M9", 29.192, 90.5],
+  ["M9", 79.196, 90.5], ["M9", 129.2, 90.5], ["M9", 179.204, 90.5], ["M9", 229.208, 90.5],
+  ["M9", 279.212, 90.5], ["M9", 329.216, 90.5], ["M9", 29.192, 140.5], ["M9", 79.196, 140.5],
+  ["M9", 129.2, 140.5], ["M9", 179.204, 140.5], ["M9", 229.208, 140.5], ["M9", 279.212, 140.5],
+  ["M9", 329.216, 140.5], ["M9", 29.192, 190.5], ["M9", 79.196, 190.5], ["M9", 129.2, 190.5],
+  ["M9", 179.204, 190.5], ["M9", 229.208, 190.5], ["M9", 279.212, 190.5], ["M9", 329.216, 190.5],
+  ["M9", 29.192, 240.5], ["M9", 79.196, 240.5], ["M9", 129.2, 240.5], ["M9", 179.204, 240.5],
+  ["M9", 229.208, 240.5], ["M9", 279.212, 240.5], ["M9", 329.216, 240.5], ["M9", 29.192, 290.5],
+  ["M9", 79.196, 290.5], ["M9", 129.2, 290.5], ["M9", 179.204, 290.5], ["M9", 29.192, 340.5],
+  ["M9", 79.196, 340.5], ["M9", 129.2, 340.5], ["M9", 179.204, 340.5], ["M9", 29.192, 390.5],
+  ["M9", 79.196, 390.5], ["M9", 129.2, 390.5], ["M9", 179.204, 390.5], ["M9", 29.192, 440.5],
+  ["M9", 79.196, 440.5], ["M9", 129.2, 440.5], ["M9", 179.204, 440.5],
 ]

@@ -37,11 +37,12 @@ export MACRO_PLACEMENT_TCL = $(top_root)/flow/scripts/top_macros.tcl
 export MACRO_ROWS_HALO_X = 2.16
 export MACRO_ROWS_HALO_Y = 2.16
 export PDN_TCL = $(top_root)/flow/scripts/top_pdn.tcl
+export POST_PDN_TCL = $(top_root)/flow/scripts/top_pdn_partitions.tcl
 
 # placement: the arms size the elbow, so the logic is spread out to lower the supply drop;
 # the top's scan chains are stitched by location after global placement
 export PLACE_DENSITY = 0.45
-export POST_GLOBAL_PLACE_TCL = $(top_root)/flow/scripts/top_scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(top_root)/flow/scripts/top_post_global_place.tcl
 
 # tree: port budgets follow it, so timing repair waits for the constraints to be read again
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -7,6 +7,9 @@ endif
 ifeq ($(origin content_stamp),undefined)
 include $(TOP_ROOT)/flow/stamp.mk
 endif
+ifeq ($(origin abstract_views),undefined)
+include $(TOP_ROOT)/flow/abstract.mk
+endif
 
 FLOW_HOME ?= /opt/orfs/flow
 PYTHON ?= python3
@@ -78,7 +81,7 @@ endef
 
 # the stock flow follows neither its configuration nor the hooks: a change to either starts it afresh
 TOP_FLOW_INPUTS = $(TOP_NETLIST) $(addprefix $(TOP_ROOT)/tools/,tools.mk top_pre_grt.tcl top_post_drt.tcl) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_BANK_VIEWS)/,kvc_bank_ss.lib kvc_bank_ff.lib) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
-                  $(addprefix $(TOP_ROOT)/flow/scripts/,top_floorplan.tcl top_macros.tcl top_pdn.tcl top_scan_stitch.tcl \
+                  $(addprefix $(TOP_ROOT)/flow/scripts/,top_floorplan.tcl top_macros.tcl top_pdn.tcl top_pdn_partitions.tcl top_post_global_place.tcl top_scan_stitch.tcl \
                     top_final_rc.tcl scan_swap.tcl post_cts.tcl)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/layout.md5,$(TOP_FLOW_INPUTS)))
@@ -149,18 +152,13 @@ top-route: top-grt
 	  TOP_BANK_LEF=$(TOP_BANK_LEF) TOP_IMAGE=$(TOP_BUILD)/top_final.png \
 	  openroad -exit -no_init flow/scripts/top_image.tcl > $(TOP_LOGS)/image_final.log 2>&1
 
-# views of the routed top for the chip: a LEF of the L, and a timing view per corner, each in its own
-# session from the mission-mode constraints without their driving cells
-TOP_ABSTRACT = $(TOP_BUILD)/abstract
+# views of the routed top for the chip: a LEF of the L, and a timing view for each mode and corner, with
+# the partition's view of the same mode and corner
+TOP_ABSTRACT ?= $(TOP_BUILD)/abstract
+TOP_ABSTRACT_BANK_VIEWS ?= $(TOP_BANK_VIEWS)
+TOP_ABSTRACT_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+                    $(TOP_ABSTRACT_BANK_VIEWS)/kvc_bank_$$view.lib
 
 .PHONY: top-abstract
 top-abstract: top-route
-	mkdir -p $(TOP_ABSTRACT)
-	grep -v set_driving_cell $(TOP_SDC) > $(TOP_ABSTRACT)/kvc_top.abstract.sdc
-	for corner in SS TT FF; do \
-	  libs="$(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
-	        $(TOP_BANK_VIEWS)/kvc_bank_$$(echo $$corner | tr A-Z a-z).lib"; \
-	  cd $(TOP_ROOT) && ABSTRACT_DESIGN=kvc_top ABSTRACT_RESULTS=$(TOP_RESULTS) ABSTRACT_OUT=$(TOP_ABSTRACT) \
-	    ABSTRACT_CORNER=$$corner ABSTRACT_LEF_OPTIONS="-bloat_factor 10" ABSTRACT_SDC=$(TOP_ABSTRACT)/kvc_top.abstract.sdc ABSTRACT_MACRO_LIBS="$$libs" \
-	    $(PNR_RUN) flow/scripts/abstract.tcl > $(TOP_ABSTRACT)/$$corner.log 2>&1 || exit 1; \
-	done
+	$(call abstract_views,kvc_top,$(TOP_RESULTS),$(TOP_ABSTRACT),-bloat_factor 10,$(TOP_ABSTRACT_LIBS))

@@ -23,18 +23,19 @@ set_power_activity -input -activity 0.2
 set reports $::env(TOP_REPORTS)
 report_power > $reports/power.txt
 
-# bumps: a 50 um grid for each supply, VSS offset by 25 um, none in the notch
+# bumps: a 50 um grid for each supply on straps of its own net (50/9 um apart, so the grid steps
+# 50.004 um in x), VSS offset by 25 um, none in the notch; the same places as in the sign-off setup
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set width [ord::dbu_to_microns [$die xMax]]
 set height [ord::dbu_to_microns [$die yMax]]
 lassign $::env(TOP_INNER_CORNER) corner_x corner_y
-foreach {net first volts} {VDD 12.5 0.7 VSS 37.5 0.0} {
+foreach {net first_x first_y volts} {VDD 4.19 15.5 0.7 VSS 29.192 40.5 0.0} {
   set file [open $reports/$net.bumps w]
-  for {set y $first} {$y < $height} {set y [expr {$y + 50.0}]} {
-    for {set x $first} {$x < $width} {set x [expr {$x + 50.0}]} {
+  for {set y $first_y} {$y + 1 < $height} {set y [expr {$y + 50.0}]} {
+    for {set x $first_x} {$x + 1 < $width} {set x [expr {$x + 50.004}]} {
       if {$x < $corner_x || $y < $corner_y} {
-        puts $file "$x, $y, 1, $volts"
+        puts $file "$x, $y, 2, $volts"
       }
     }
   }

@@ -54,6 +54,15 @@ set channel_blockage [odb::dbBlockage_create $block $front [ord::microns_to_dbu 
   [ord::microns_to_dbu $corner_x] [$die yMax]]
 $channel_blockage setSoft
 
+# below the channel's mouth the crossbar input registers of both north-arm partitions gather, where
+# the partitions' buses turn west out of the channel; at full density the sixth route's global route
+# overflowed there (x 140 to 170, y 200 to 246), so cells may take at most a quarter of the area from
+# 50 um west of the fronts to the inner corner and 80 um down (a cap over half that area left the
+# buses' turn crowded just west of it)
+set mouth_blockage [odb::dbBlockage_create $block [ord::microns_to_dbu [expr {[ord::dbu_to_microns $front] - 50.0}]] \
+  [ord::microns_to_dbu [expr {$corner_y - 80.0}]] [ord::microns_to_dbu $corner_x] [ord::microns_to_dbu [expr {$corner_y - $mouth}]]]
+$mouth_blockage setMaxDensity 25
+
 # slot map and descriptor queue side by side under the inner corner, pins to the west, so that together
 # they close only 42 um of the elbow's east-west routes, with 22 um before the slot map's pins. Their tops
 # stay 60 um below u_bank1, clear of u_bank2's response pins. At 40 um that bus crossed both macros on

@@ -7,7 +7,7 @@ set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
     lassign [$inst getLocation] x y
-    lappend flops [list $inst $x $y]
+    lappend flops [list $inst $x $y [[[$inst findITerm CLK] getNet] getName]]
   }
 }
 if {[llength $flops] < [llength $chains]} {
@@ -105,14 +105,40 @@ proc remove_if_idle {net} {
 }
 
 # each chain takes a band of columns and snakes north and back south in an even number of strips,
-# so that it starts and ends at the south edge where its ports lie
+# so that it starts and ends at the south edge where its ports lie. Within a strip the flops of one
+# clock branch (the clock net before the tree, a clock gate's output or the root) follow each other,
+# branches in the order of their mean height: a shift from a flop of one gate's branch into one of
+# another's meets the skew between the branches, and on the sixth route such links took most of the
+# top's 8,500 hold buffers.
+proc strip_order {part decreasing} {
+  set sum [dict create]
+  set count [dict create]
+  foreach entry $part {
+    dict incr sum [lindex $entry 3] [lindex $entry 2]
+    dict incr count [lindex $entry 3]
+  }
+  set keyed {}
+  foreach entry $part {
+    set branch [lindex $entry 3]
+    lappend keyed [list [expr {[dict get $sum $branch] / [dict get $count $branch]}] $branch [lindex $entry 2] $entry]
+  }
+  set direction [expr {$decreasing ? "-decreasing" : "-increasing"}]
+  # lsort is stable, so sorting by height, then branch, then mean height leaves each branch's flops
+  # together in height order, and the branches in the order of their mean height
+  set ordered {}
+  foreach item [lsort $direction -integer -index 0 [lsort -index 1 [lsort $direction -integer -index 2 $keyed]]] {
+    lappend ordered [lindex $item 3]
+  }
+  return $ordered
+}
+
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
 set strips [expr {[llength $chains] * $strips_per_chain}]
 set order {}
 for {set strip 0} {$strip < $strips} {incr strip} {
   set part [lrange $flops [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
-  lappend order {*}[lsort -integer -index 2 {*}[expr {$strip % 2 ? "-decreasing" : ""}] $part]
+  lappend order {*}[strip_order $part [expr {$strip % 2}]]
 }
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
