@@ -51,6 +51,10 @@ SIGNOFF_CHECKS = flat-timing scan-flush xcheck bank-routed-check top-routed-chec
 
 SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check
 
+# after a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record, then commit
+# runs/signoff.csv
+SIGNOFF_FLAGS ?=
+
 # the age-limit change follows the frozen design: its partition is changed on the routed database,
 # and the top is judged again with the changed partition's views
 signoff:
@@ -58,10 +62,10 @@ signoff:
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory bank-eco-abstract
 	status=0; \
-	$(SIGNOFF) run signoff/kvc_bank.toml || status=1; \
-	$(SIGNOFF) run signoff/kvc_top.toml || status=1; \
-	$(SIGNOFF) run signoff/kvc_bank_eco.toml || status=1; \
-	$(SIGNOFF) run signoff/kvc_top_eco.toml || status=1; \
+	$(SIGNOFF) run signoff/kvc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/kvc_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/kvc_bank_eco.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/kvc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
