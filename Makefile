@@ -14,7 +14,7 @@ include flow/checks/targets.mk
 include flow/flat/flat.mk
 include flow/eco/eco.mk
 
-.PHONY: help test test-function test-sim test-unit test-flow test-early test-checks signoff handoff
+.PHONY: help test test-function test-eco test-sim test-unit test-flow test-early test-checks signoff handoff
 
 help:
 	@echo "make test        checks run in CI (function, model tests, bank flow to placement, equivalence, early sign-off, floorplan checks)"
@@ -24,12 +24,17 @@ help:
 	@echo "make signoff     every level from its sources to GDS, the sign-off command and the project's own checks"
 	@echo "make handoff     the hand-off views of both levels in build/handoff"
 
-test: test-function test-sim test-unit test-flow test-early test-checks
+test: test-function test-eco test-sim test-unit test-flow test-early test-checks
 
 # bench, design and lock at both levels
 test-function:
 	$(SIGNOFF) run signoff/kvc_top.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_top.function
 	$(SIGNOFF) run signoff/kvc_bank.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank.function
+
+# bench, design and lock of the design with the age limit, on the patched copy of the sources
+test-eco: bank-eco-src
+	$(SIGNOFF) run signoff/kvc_bank_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_eco.function
+	$(SIGNOFF) run signoff/kvc_top_eco.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_eco.function
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck

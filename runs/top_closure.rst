@@ -1,0 +1,181 @@
+Seventh and eighth top routes: supply grid, channel mouth and scan order
+=========================================================================
+
+The seventh route of ``kvc_top`` started from the sixth (commit dc09126)
+with the partition unchanged (its second route). Four changes went in
+together, each from a report of the sixth route. Its sign-off found the
+grid's M7 landings against a width rule, and global-route trials cut the
+overflow further; the eighth route (commit 8314e51) takes both fixes.
+
+Supply grid
+-----------
+
+The sixth route read 2.21% of VDD drop at ``u_bank3`` against the top's 2%
+share, and laid 0.544 um M7 straps every 5 um over each partition, which
+took 22% of M7 there. The drop was traced by running the supply analysis on
+the sign-off layout again, with the sign-off's instance power and sheet
+resistances, and one layer at a time made lossless: with lossless M8 the
+drop fell from 15.5 mV to 5.4 mV, with lossless M9 to 11.3 mV, with lossless
+M6 (the partitions' pins) to 11.0 mV, and with lossless M7 or vias only to
+14.1 mV. The current crossed the narrow M8 straps on its way from the bumped
+M9 straps to the M7 straps.
+
+The new grid (floorplan document, Power grid) has no M7 straps. Each M9
+strap lands on every partition pin that it crosses through a stack five
+cuts wide, M8 is 1.2 um wide in the top's area and between the partitions'
+pin pairs, and the M9 straps are 1.7 um every 50/9 um, the densest pitch
+that keeps each bump on a strap of its own supply. Five grids were compared
+at the floorplan with the partitions at their sign-off power; the one built
+read 1.62% and 1.33% there, against 2.20% and 1.46% for the sixth route's.
+The flow's own drop report at placement, which runs in the router's analysis
+with an activity of 0.2 (104 mW in the top against the workload's 34 mW),
+reads 1.87% and 2.17% in the top's cell area; it draws a partition's current
+differently and read 0.57% where the sign-off read 2.20%, so it is taken as
+a trend only.
+
+Channel mouth
+-------------
+
+The sixth route's global route left 186 gcell edges over their adjusted
+capacity by 187 tracks, 110 of them on M6. Grouped by place, they lay at
+x 140 to 170 um, y 200 to 246 um, just below the mouth of the north arm's
+channel, and the nets through them were the north-arm partitions' move data
+(``mvo_data``) and its repair buffers on their way into the crossbar input
+registers (``u_crossbar.g_source[0]`` and ``[1]``, 578 flip-flops), which
+the placer had gathered at x 130 to 182 um, y 200 to 231 um. Global
+placement now sees a density cap of 25% over x 129 to 204 um,
+y 196 to 235 um; the cap is taken out after global placement, because the
+detailed placer's check takes fixed cells under it for faults (DPL-0033).
+
+::
+
+  sixth:   [INFO GRT-9010] 186 gcell edges exceed the adjusted capacity by 187 tracks; all have free tracks.
+  seventh: [INFO GRT-9010] 119 gcell edges exceed the adjusted capacity by 120 tracks; all have free tracks.
+  seventh: [INFO GRT-9011] Tightest area (183.5, 130.0) (185.8, 132.2) um: 102% of what detailed routing can fill
+
+The overflow fell by a third and stayed at the mouth (x 150 to 170 um),
+where the buses now turned west round the capped area. The cap cost timing
+at global route (clock slack +39.1 ps without it, -24.8 ps with it, both as
+the flow's estimate), which the routed top recovered. Three more trials,
+each to global route on the seventh route's netlist:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - overflow (tracks)
+     - clock slack at global route (ps)
+   * - seventh route: cap 25 um west of the fronts, 50 um down
+     - 120
+     - -24.8
+   * - M5 to M8 stacks two cuts tall in place of five (M6 pads 0.17 um
+       in place of 0.53 um, so fewer M6 tracks closed)
+     - 97
+     - +54.3
+   * - the same, cap 50 um west and 80 um down (eighth route)
+     - 48
+     - +37.4
+   * - the same, M5 straps every 4.32 um
+     - 59
+     - -68.1
+   * - the same as the eighth, cap up to the inner corner's height
+     - 139
+     - +27.6
+
+The 48 tracks left lie in the mouth itself (x 150 to 170 um, y 240 to
+250 um), on the vertical layers, where the north-arm partitions' buses
+leave the channel; every such edge still has free tracks, so detailed
+routing finishes, but the overflow is not 0.
+
+Router violations at the west edge
+----------------------------------
+
+The sixth route's detailed routing ended every round with 54 violations,
+27 corner-spacing and 27 end-of-line faults on M4 at x 0.24 um, every
+2.16 um in y from 17.8 um up, which the router listed as "pins or wires
+hemmed in by obstructions or supply wires". They were the M4 ends of the
+attention pins on the west edge against the M4 pads of the supply stacks
+under the first M5 strap pair at x 0.3 um. The M5 straps now start at
+1.38 um, and detailed routing ended with none:
+
+::
+
+  [INFO DRT-0199]   Number of violations = 0.
+
+Scan order and hold buffers
+---------------------------
+
+The sixth route held 8,515 hold buffers. Traced from each chain of them to
+its start and end, 2,883 chains joined flip-flops inside the attention
+lanes and 966 inside the fill unit, all from a scan output (QN) to the next
+flip-flop's scan input (SI), where a chain stepped from one clock gate's
+branch to another's. The partitions' outputs into the crossbar took 330.
+The scan stitch now keeps each clock branch's flip-flops together within a
+strip.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth route
+     - seventh route
+   * - hold buffers after the tree
+     - 3,803 (3,167 endpoints)
+     - 1,196 (977 endpoints)
+   * - hold buffers in the routed top
+     - 8,515
+     - 4,102
+   * - chains inside the attention lanes and the fill unit
+     - 3,849
+     - 106
+   * - chains from ``u_bank2`` and ``u_bank3`` move data into the crossbar
+     - 288
+     - 576
+
+The largest group left is the east-arm partitions' move data and parity
+into the crossbar input registers, now on both partitions: the registers
+stand within 20 um of the partitions' fronts and are clocked later than the
+partitions' output registers. Clocking them earlier, against the partitions'
+insertion delay, was not done in this route.
+
+Noise cures
+-----------
+
+The router's cures against neighbours' noise are off (tools hook before
+global route). A trial with them on, on the eighth route's settings to
+global route, shows what they cost:
+
+::
+
+  cures off: [INFO RSZ-0038] Inserted 279 buffers in 279 nets.
+             [INFO GRT-9010] 46 gcell edges exceed the adjusted capacity by 48 tracks
+             [INFO FLW-0009] Clock clk slack 37.359
+  cures on:  [INFO RSZ-0038] Inserted 17426 buffers in 16709 nets.
+             [INFO GRT-9010] 160 gcell edges exceed the adjusted capacity by 163 tracks
+             [INFO FLW-0009] Clock clk slack -13.666
+
+The cures cannot be limited to the nets over the partitions, and on all nets
+they add 17,000 buffers, triple the overflow and cost 51 ps, so they stay
+off. The nets into and over the partitions carry no noise margin, which no
+check measures.
+
+M7 landings and the width rule
+------------------------------
+
+The seventh route's sign-off failed DRC on the landings over the partitions:
+
+::
+
+  FAIL  drc   rule/M7.W.3: 416 of 'M7 horizontal width may not be an even integer multiple of its
+              minimum width' at (151.42, 253.27) in kvc_top ...
+
+Five cuts at a pitch of 0.12 um made every landing 0.512 um wide, 16 times
+M7's 0.032 um. At a cut pitch of 0.128 um the landings are 0.544 um (17
+times). A check of every via of the eighth route's grid found no M7 pad of
+an even multiple in x, no M6 pad of an even multiple in y, and none over
+0.64 um.
+
+Results
+-------
+
+SIGNOFF_TOP_RESULTS
