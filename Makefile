@@ -54,7 +54,7 @@ test-checks: bank-check
 # step before wrote. Every check runs, and any failure fails the target.
 SIGNOFF_CHECKS = flat-timing scan-flush xcheck bank-routed-check top-routed-check targets-check
 
-SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check
+SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check eco-probe
 
 # after a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record, then commit
 # runs/signoff.csv

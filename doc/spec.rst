@@ -618,8 +618,12 @@ only removes the refusal of re-issues, which the top handles like any other
 refusal, so its cancel and re-issue logic stays as it is. The pins and their
 timing, the hazard stage and the skid credits are unchanged.
 
-Verification. The testbench prints the figures below, and each must meet
-its bound.
+Verification. The figures below must meet their bounds. The top testbench
+prints ``starved_path_cycles`` and ``att_read_cycles`` from the ports.
+``move_wait_cycles`` needs the beat command at the partitions' pins, which
+the top testbench does not read, so the partition's own testbench
+(``kvc_bank_tb``, which plays the top's side of the command) and a probe of
+the four partitions' command pins beside the top testbench print it.
 
 .. list-table::
    :header-rows: 1
@@ -652,9 +656,9 @@ takes 154 cycles in the testbench with no move read refused, so the bound is
 154 + 128 = 282. A cancel ends the count of ``move_wait_cycles``, and the
 beat's next issue starts a new one. The figure is 2 + 4n for a read at the
 n-th re-issue, so it is 6 in any run that refuses a first issue. In the
-in-place shift by one under reads on every lane the testbench also prints
-each beat's wait from its first issue and its number of cancels, which have
-no bound, and the path must finish. In the
+in-place shift by one under reads on every lane the probe also prints each
+beat's wait from its first issue and its number of cancels, which have no
+bound, and the path must finish. In the
 bank, an aged move read is never refused and the head of the request buffer
 never waits more than 5 cycles, and both can be checked there. The reference
 model is untimed and applies each accept's moves at its last word, so the

@@ -126,3 +126,10 @@ model-eco:
 	cp -r $(ECO_ROOT)/model $(ECO_MODEL)
 	patch -d $(ECO_MODEL) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $(ECO_ROOT)/eco/model/pipeline.patch
 	$(MAKE) --no-print-directory -C $(ECO_MODEL) -f model/model.mk model model-faults
+
+# the probe of the four partitions' beat commands beside the top bench, in the simulator: the wait of
+# every move beat from its latest first issue (move_wait_cycles, at most 8) and the cancel chains
+.PHONY: eco-probe
+eco-probe: bank-eco-src
+	cd $(ECO_ROOT) && $(BENCH_SIM) --design designs/kvc_top_eco.json --top kvc_probe_top \
+	  --file build/eco/src/tb/kvc_tb_probe.sv --run +test=age_limit --run +test=hazards --out $(ECO_BUILD)/probe
