@@ -66,6 +66,7 @@ signoff:
 	$(MAKE) --no-print-directory bank-abstract
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory bank-eco-abstract
+	$(MAKE) --no-print-directory top-eco
 	status=0; \
 	$(SIGNOFF) run signoff/kvc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/kvc_top.toml $(SIGNOFF_FLAGS) || status=1; \

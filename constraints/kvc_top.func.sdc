@@ -42,6 +42,12 @@ set_output_delay {*}$outside -min 0 [get_ports -filter "direction == output" pkt
 # reset and scan
 set_input_delay {*}$outside -max 500 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
+
+# rst_n is asserted asynchronously and reaches only the asynchronous clears of the reset synchronizer's
+# two flops, which retime its release; so its paths keep a bound of one period from the pin, without
+# the clock's latency, and no hold check
+set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
 set_output_delay {*}$outside -max 500 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
 

@@ -29,14 +29,15 @@ names = ["att_req_slot[0]", "att_req_slot[1]", "att_req_slot[8]", "att_req_slot[
 reason = "the two low bits of a lane's slot name the bank, which is the lane's own; the interface requires them to equal the lane number"
 
 # the top as routed, with the partition after its age-limit change: the four instances take the
-# changed partition's abstract, timing views and GDS; the top's own database is not changed
+# changed partition's abstract, timing views and GDS, and the top's routed database takes the repair
+# of the nets into the partitions' age pins (make top-eco)
 [vars]
 bank_views = "build/eco/abstract"
 
 [files]
 synth = "build/top_flow/synth/kvc_top.v"
-def = "build/top_flow/orfs/results/asap7/kvc_top/base/6_final.def"
-gds = "build/top_flow/orfs/results/asap7/kvc_top/base/6_final.gds"
+def = "build/eco/top/results/asap7/kvc_top/eco/6_final.def"
+gds = "build/eco/top/results/asap7/kvc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -106,7 +107,7 @@ sources.VSS = [
   ["M9", 79.196, 440.5], ["M9", 129.2, 440.5], ["M9", 179.204, 440.5],
 ]
 
-# the change leaves the top's own layout as it was routed
+# the change repairs the nets into the partitions' age pins on the routed top and moves nothing else
 [frozen]
 start = "build/top_flow/orfs/results/asap7/kvc_top/base/6_final.def"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline"]
+keep = ["ports", "pins", "pin_order", "outline", "placement"]

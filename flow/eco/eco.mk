@@ -133,3 +133,25 @@ model-eco:
 eco-probe: bank-eco-src
 	cd $(ECO_ROOT) && $(BENCH_SIM) --design designs/kvc_top_eco.json --top kvc_probe_top \
 	  --file build/eco/src/tb/kvc_tb_probe.sv --run +test=age_limit --run +test=hazards --out $(ECO_BUILD)/probe
+
+# the top with the changed partition: its routed database with the changed partition's views, the
+# nets into the partitions' age pins repaired (those pins load the partition now) and rerouted, and the
+# GDS merged with the changed partition's layout
+ECO_TOP_WORK = $(ECO_BUILD)/top
+ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/kvc_top/eco
+ECO_TOP_LOGS = $(ECO_TOP_WORK)/logs/asap7/kvc_top/eco
+ECO_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=eco TOP_BANK_VIEWS=$(ECO_ABSTRACT)
+
+.PHONY: top-eco
+top-eco: bank-eco-abstract top-route
+	rm -rf $(ECO_TOP_WORK)
+	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
+	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_0_frozen.odb
+	for stage in 6_0_frozen 6_1_fill 6_final; do cp $(TOP_RESULTS)/6_final.sdc $(ECO_TOP_RESULTS)/$$stage.sdc; done
+	$(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_ROOT)/flow/scripts/eco_top.tcl RUN_LOG_NAME_STEM=eco_top \
+	  ECO_FROZEN_SPEF=$(TOP_RESULTS)/6_final.spef ECO_REPORT=$(ECO_BUILD)/eco_top_report.txt > /dev/null \
+	  || { tail -20 $(ECO_TOP_LOGS)/eco_top.log; exit 1; }
+	cat $(ECO_BUILD)/eco_top_report.txt
+	$(ECO_TOP_ORFS) do-6_report > /dev/null || { tail -20 $(ECO_TOP_LOGS)/6_report.log; exit 1; }
+	$(ECO_TOP_ORFS) do-gds > /dev/null || { tail -20 $(ECO_TOP_LOGS)/6_1_merge.log; exit 1; }
+	rm $(ECO_TOP_RESULTS)/6_0_frozen.odb
