@@ -98,10 +98,9 @@ handoff:
 # the hand-off of the design with the age limit: the changed partition, and the top's views with it
 .PHONY: handoff-eco
 handoff-eco:
-	$(MAKE) --no-print-directory bank-eco-abstract
-	$(MAKE) --no-print-directory top-abstract TOP_ABSTRACT=$(ECO_BUILD)/top_abstract TOP_ABSTRACT_BANK_VIEWS=$(ECO_ABSTRACT)
+	$(MAKE) --no-print-directory top-eco-abstract
 	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(ECO_RESULTS) BANK_HANDOFF_ABSTRACT=$(ECO_ABSTRACT) \
-	  TOP_HANDOFF_ABSTRACT=$(ECO_BUILD)/top_abstract HANDOFF=$(BUILD)/handoff_eco
+	  TOP_HANDOFF_RESULTS=$(ECO_TOP_RESULTS) TOP_HANDOFF_ABSTRACT=$(ECO_TOP_ABSTRACT) HANDOFF=$(BUILD)/handoff_eco HANDOFF_ECO=1
 
 # one file of the hand-off and its line in the MANIFEST: $(1) file, $(2) source, $(3) what built it
 handoff_put = cp $(2) $(HANDOFF)/$(1) && printf '%s\t%s\t%s\n' "$(1)" "$(3)" "$(2)" >> $(HANDOFF_LOGS)/manifest
@@ -138,6 +137,14 @@ handoff-pack:
 	  --out $(HANDOFF)/kvc_bank/kvc_bank.budgets.csv
 	printf '%s\t%s\t%s\n' kvc_bank/kvc_bank.budgets.csv "flow/scripts/port_budgets.py: port budgets of each mode" \
 	  "signoff/kvc_bank.toml and constraints/kvc_bank.*.sdc" >> $(HANDOFF_LOGS)/manifest
+	$(if $(HANDOFF_ECO),mkdir -p $(HANDOFF)/eco && \
+	  $(call handoff_put,eco/kvc_bank_eco.odb,$(ECO_RESULTS)/6_final.odb,make bank-eco: the ECO's database of the partition) && \
+	  $(call handoff_put,eco/kvc_top_eco.odb,$(ECO_TOP_RESULTS)/6_final.odb,make top-eco: the ECO's database of the top) && \
+	  $(call handoff_put,eco/eco_apply.tcl,flow/scripts/eco_apply.tcl,the ECO stage on the partition) && \
+	  $(call handoff_put,eco/eco_cones.py,flow/scripts/eco_cones.py,the cone compare of the ECO stage) && \
+	  $(call handoff_put,eco/eco_top.tcl,flow/scripts/eco_top.tcl,the ECO stage on the top) && \
+	  $(call handoff_put,eco/rtl.patch,eco/rtl.patch,the change to the RTL) && \
+	  $(call handoff_put,eco/bench.patch,eco/bench.patch,the change to the bench))
 	{ printf 'packed at commit %s%s\n' $$(git rev-parse --short HEAD) "$$(git diff --quiet HEAD || echo ', with changes not committed')"; \
 	  printf 'file\tmd5\tbuilt by\tfrom\n'; \
 	  while IFS=$$'\t' read -r file how source; do \

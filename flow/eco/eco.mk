@@ -155,3 +155,14 @@ top-eco: bank-eco-abstract top-route
 	$(ECO_TOP_ORFS) do-6_report > /dev/null || { tail -20 $(ECO_TOP_LOGS)/6_report.log; exit 1; }
 	$(ECO_TOP_ORFS) do-gds > /dev/null || { tail -20 $(ECO_TOP_LOGS)/6_1_merge.log; exit 1; }
 	rm $(ECO_TOP_RESULTS)/6_0_frozen.odb
+	cd $(ECO_ROOT) && SPEF_DB=$(ECO_TOP_RESULTS)/6_final.odb SPEF_CORNER=SS SPEF_OUT=$(ECO_TOP_RESULTS)/6_final.spef \
+	  $(PNR_RUN) flow/scripts/extract_spef.tcl > $(ECO_TOP_LOGS)/6_final.spef.log 2>&1
+
+# views of the changed top for the chip, with the changed partition's views
+ECO_TOP_ABSTRACT = $(ECO_BUILD)/top_abstract
+ECO_TOP_ABSTRACT_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
+                        $(ECO_ABSTRACT)/kvc_bank_$$view.lib
+
+.PHONY: top-eco-abstract
+top-eco-abstract: top-eco
+	$(call abstract_views,kvc_top,$(ECO_TOP_RESULTS),$(ECO_TOP_ABSTRACT),-bloat_factor 10,$(ECO_TOP_ABSTRACT_LIBS))
