@@ -31,3 +31,9 @@ set_input_delay {*}$outside -max 3000 $inputs
 set_input_delay {*}$outside -min 0 $inputs
 set_output_delay {*}$outside -max 3000 $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# rst_n is asserted asynchronously and reaches only the asynchronous clears of the reset synchronizer's
+# two flops, which retime its release; its paths keep a bound of one period from the pin, without the
+# clock's latency, and no hold check, as in mission mode
+set_max_delay -ignore_clock_latency 10000 -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
