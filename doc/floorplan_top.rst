@@ -200,13 +200,15 @@ Power grid
 ----------
 
 The top is fed at bumps on M9: a 50 um grid for each supply, VDD at
-(5.5 + 50i, 15.5 + 50j) um and VSS 25 um further in x and y, leaving out
-those in the notch (60 VDD and 51 VSS bumps). Every bump lands on an M9
-strap of its own supply. M8 and M9 carry only the supplies.
+(4.19 + 50.004i, 15.5 + 50j) um and VSS at (29.192 + 50.004i, 40.5 + 50j),
+leaving out those in the notch (60 VDD and 51 VSS bumps). Every bump is
+centred on an M9 strap of its own supply. M8 and M9 carry only the supplies,
+and over the partitions M7 carries only the landings of the stacks that
+reach the partitions' M6 pins.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 22 48
+   :widths: 14 12 26 48
 
    * - layer
      - width (um)
@@ -218,47 +220,98 @@ strap of its own supply. M8 and M9 carry only the supplies.
      - rails in the top's rows
    * - M5
      - 0.12
-     - 2.16
+     - 2.16, first pair 1.38 um from the west edge
      - straps in the top's cell areas
-   * - M7
-     - 0.544
-     - 5
-     - straps over each partition
    * - M8
-     - 0.544
+     - 1.2
      - 5, VSS centred on y = 1.7 + 5k, VDD on 4.2 + 5k
-     - whole outline, notch excepted
+     - the top's own area
+   * - M8
+     - 1.2
+     - 5.4, one strap of each supply in every gap between the partition's
+       pin pairs, 0.6 um clear of them
+     - over each partition
    * - M9
-     - 2.0
-     - 10, VDD centred on x = 5.5 + 10k, VSS on 10.5 + 10k
+     - 1.7
+     - 50/9, VSS centred on x = 1.412 + 5.556k, VDD 2.778 um further
      - whole outline, notch excepted; the block's supply pins
 
+The M9 pitch follows from the bumps. The bumps of one supply are 50 um
+apart and those of the other stand 25 um to the side, so a pitch of 50/n um
+with the supplies half a pitch apart keeps every bump on a strap of its own
+net only for odd n. At n = 9 a strap of 1.7 um keeps the 1.0 um spacing
+that wide M9 needs. The offset puts VDD straps within 0.7 um of each
+partition's vertical centre line.
+
 M5 reaches the mesh through a stack at each crossing with an M8 strap of its
-supply, and the top macros' M4 pins reach the M5 straps. Over each
-partition, M7 straps cross the partition's M6 supply pins and the M8 straps,
-with vias at every crossing of one supply. M6 and M7 allow no shape wider
-than 0.64 um, and a stack takes the width of the straps that it joins, so
-M8 and the M7 straps are 0.544 um wide. The M9 straps are 2 um wide, the
-most that M8 and M9 allow, and are the block's supply pins in its LEF. In the first routed top, M8 straps of
-1.6 um and stacks from the partitions' M6 pins straight to the 4 um M9
-straps left 2,733 M6 and 144 M7 pads too wide. Vias up to M8 use a cut pitch
-of 0.12 um, which keeps V6 cuts 0.088 um apart (at least 0.045 um), and
-M8 to M9 uses 0.114 um.
+supply, at most five cuts tall, so that the M6 and M7 pads stay within the
+0.64 um that M6 and M7 allow. Over each partition, every M9 strap lands on
+each of the partition's M6 supply pins that it crosses through a stack five
+cuts wide (M7 and M8 landings about 0.51 um wide). The partition's VSS and
+VDD pins lie 0.096 um apart in pairs every 5.4 um, and the phase of the
+pairs differs between the arms, so the M8 straps over a partition are laid
+by a script of their own in the gaps between the pairs, after pdngen, and
+joined to M9 by a second pdngen pass. Vias up to M8 use a cut pitch of
+0.12 um and M8 to M9 0.114 um. The wide V6 rule is not used, because its
+cut is a bar as wide as the strap. The top draws no M6 straps.
 
-The top draws no M6 straps. With M6 in the grid, pdngen builds no stack from
-M5 to M8, and joining M6 to M8 instead lays an M7 bar under every M8 strap.
+Static drop is shared as 2% for the top and 1% inside a partition. The
+sign-off analysis draws each partition's current at the middle of each of
+its M6 supply pins, so the drop at a partition is set by the stacks nearest
+its centre line and by the mesh that carries the current sideways from the
+bumped M9 straps. On the sixth route, with 0.544 um M7 straps over the
+partitions, the analysis of the routed top was run again with one layer at
+a time made lossless, which shows where the 15.5 mV (2.21%) of VDD drop
+accrued:
 
-Static drop is shared as 2% for the top and 1% inside a partition. On the
-routed top, at the workload's power (136.9 mW at TT with each partition's
-25.7 mW from its own run), the sign-off command reads 2.21% on VDD and
-1.47% on VSS, the worst at ``u_bank3``, where the partition's current enters
-the grid. VDD misses the top's share. The partition's own drop (0.52% and
-0.50%) comes on top, for 2.73% and 1.97% in all, within the rail's 3%. With
-M9 straps of 4 um, which break the width rule, the top read 1.66% and
-1.17%. Before the M7 straps over the partitions, with stacks from the
-partitions' M6 pins straight to M9 every 10 um, the top's VDD drop read
-4.47%: the current then ran along the partitions' 0.288 um M6 pins to stacks
-twice as far apart.
+.. list-table::
+   :header-rows: 1
+
+   * - lossless
+     - VDD drop (mV)
+   * - none
+     - 15.5
+   * - M8
+     - 5.4
+   * - M6 (the partitions' pins)
+     - 11.0
+   * - M9
+     - 11.3
+   * - M7
+     - 14.1
+   * - V6 to V8
+     - 14.1
+
+The narrow M8 straps carried most of it, on the way from the bumped M9
+straps to the M7 straps. Grids tried at the floorplan, with each partition at
+its sign-off power of 25.7 mW (the sixth route's grid read 2.20% and 1.46%
+there, as at sign-off):
+
+.. list-table::
+   :header-rows: 1
+
+   * - grid
+     - VDD
+     - VSS
+   * - sixth route
+     - 2.20%
+     - 1.46%
+   * - stacks from M9 to the M6 pins, no M7 straps, no M8 over the partitions
+     - 5.33%
+     - 2.93%
+   * - the same with 1.2 um M8 straps between the pin pairs
+     - 2.33%
+     - 2.10%
+   * - the same with 1.2 um M8 in the top's area and M9 moved by 4.2 um
+     - 2.19%
+     - 2.18%
+   * - 1.7 um M9 every 50/9 um and stacks five cuts wide (as built)
+     - 1.62%
+     - 1.33%
+
+On the eighth route with the changed partition the sign-off reads 1.86% on
+VDD and 1.57% on VSS, the worst at ``u_bank0``, within the top's share; with
+the partition's 0.52% and 0.50% the rails drop 2.38% and 2.07% in all.
 
 Clocking
 --------
@@ -293,7 +346,11 @@ flip-flops. Each DFFHQN becomes the SDFH of its drive and flavour after the
 floorplan, and the chains are stitched by location after global placement:
 the flip-flops are sorted into 40 strips by x, each chain takes ten of them
 and runs north and back south, so that it starts and ends at its ports on
-the south edge. The two flip-flops of the reset synchronizer have an
+the south edge. Within a strip the flip-flops of one clock branch (the root
+or one clock gate's output) follow each other, the branches in the order of
+their mean height. A shift between two branches meets the skew between
+them, and on the sixth route such links took most of the top's 8,515 hold
+buffers; with the branches kept together the seventh route has 4,102. The two flip-flops of the reset synchronizer have an
 asynchronous clear and no scan twin, and stay out of the chains.
 
 Routing results

@@ -141,10 +141,47 @@ router's violations.
      - 187 gcells
      - 54 (sign-off: 0)
      - 54,821 cells
+   * - ``kvc_bank``, age-limit ECO (:doc:`bank_eco`)
+     - sign-off, PASS
+     - d5c5aa3
+     - +28.4
+     - 0
+     - +8.7
+     - not run (incremental)
+     - 0
+     - 10,900 cells, 95 changed
+   * - ``kvc_top``, seventh route (:doc:`top_closure`)
+     - sign-off, FAIL (DRC M7.W.3)
+     - 8314e51 (grid before its cut pitch fix)
+     - +64.7
+     - 0
+     - +8.2
+     - 120 tracks
+     - 0 (sign-off: 416)
+     - 54,821 cells
+   * - ``kvc_top``, eighth route, clean ``make signoff`` (:doc:`top_closure`)
+     - sign-off, FAIL (port skew; with the changed partition also slew, GDS, frozen)
+     - 7c81482
+     - +32.8
+     - 0
+     - +11.5
+     - 82 tracks
+     - 0
+     - 54,821 cells
+   * - ``kvc_top`` eighth route with the age-limit ECO (:doc:`top_closure`, :doc:`bank_eco`)
+     - sign-off, PASS
+     - 76c02ce
+     - +19.1
+     - 0
+     - +9.6
+     - 57 tracks
+     - 0
+     - 54,821 cells, 2 changed by the ECO
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by
 ``make bank-place`` and ``make top-place``; the routed partition of its
 second route (``kvc_bank_route.png``, ``make bank-route``) and the routed top
-of its fifth route (``kvc_top_route.png`` and the small copy
-``kvc_top_small.png``, ``make top-route``).
+of its eighth route in the clean ``make signoff`` at commit 7c81482
+(``kvc_top_route.png`` and the small copy ``kvc_top_small.png``,
+``make top-route``).

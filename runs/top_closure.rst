@@ -175,7 +175,64 @@ times). A check of every via of the eighth route's grid found no M7 pad of
 an even multiple in x, no M6 pad of an even multiple in y, and none over
 0.64 um.
 
-Results
--------
+Eighth route, its clean sign-off and the last fixes
+---------------------------------------------------
 
-SIGNOFF_TOP_RESULTS
+The clean ``make signoff`` at commit 7c81482 rebuilt both levels, made the
+age-limit ECO and ran the four sign-off configurations and every check of
+the project's own. The partitions (``kvc_bank`` and ``kvc_bank_eco``) gave
+SIGNOFF PASS, every own check passed, and the top's drop (1.85% and 1.56%)
+and DRC passed, but both top configurations failed:
+
+::
+
+  FAIL  clocks       fail port_skew/func/SS/clk: 0.065606 ns (at most 0.05),
+                     u_reset_sync.sync_rst_n$_DFF_PN0_/CLK at 0.4846, mean 0.419; 2 of 2679 port registers over
+  FAIL  electrical   (kvc_top_eco) slew/func/SS: 4 pins over; worst u_bank3/mv_age[3] 0.5577 ns (at most 0.3037)
+  FAIL  drc, lvs     (kvc_top_eco) gds/cells: kvc_bank is not drawn as in its library
+  FAIL  frozen       (kvc_top_eco) frozen.start is the final layout itself
+
+The reset synchronizer's two flops counted as port registers because
+``rst_n`` carried an input delay. ``rst_n`` is asynchronous and reaches only
+their asynchronous clears, so it now keeps a bound of one period without
+the clock's latency and no hold check, in both modes. Its port buffer,
+which timing repair then took out because no timed path ran through it, is
+kept by the placement hook. The changed partition's age pins now load it
+(10.7 fF where they loaded nothing), so the top takes an ECO stage of its
+own (``make top-eco``): its routed database with the changed partition's
+views, ``repair_design`` with every other cell locked, incremental routing
+of the touched nets, and the GDS merged with the changed partition's
+layout, judged against the frozen top by ``[frozen]``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - sixth route
+     - eighth route (commit 76c02ce)
+   * - global-route overflow (tracks)
+     - 187
+     - 57
+   * - router violations at the last round
+     - 54
+     - 0
+   * - hold buffers
+     - 8,515
+     - 2,576
+   * - M7 over the partitions
+     - 0.544 um straps every 2.5 um
+     - stack landings only
+   * - static drop VDD / VSS, top
+     - 2.21% / 1.47%
+     - 1.86% / 1.57% (with the changed partition)
+   * - setup and hold at sign-off (ps)
+     - +50.5 and +12.1
+     - +19.1 and +9.6 (with the changed partition)
+
+The eighth route at commit 76c02ce with the top's ECO stage (2 cells added
+and 2 resized on the nets into the age pins) gave
+``SIGNOFF PASS kvc_top_eco: 30 passed; not applicable: antenna, rebuilt,
+faults, record``. Flat timing on it met setup (+17.9 ps at SS) and hold
+(+8.3 ps at FF), but the flat script failed its own check_setup rule on 8
+unconstrained endpoints, which was not traced. The frozen top was not
+judged again after the ``rst_n`` change.

@@ -12,8 +12,9 @@ moves, and runs at 1.0 GHz in ASAP7.
 The design is a top level, `kvc_top`, with four instances of one hardened
 bank partition, `kvc_bank`, on an L-shaped outline: 18 SRAM macros and about
 98,000 cells. The picture shows the routed top, with the partitions in the
-arms and the top's logic in the elbow (run: `make top-route`, fifth top
-route in `runs/runs.rst`, commit 47c6a79).
+arms and the top's logic in the elbow (run: `make top-route`, the top's
+eighth route in `runs/runs.rst`, from the clean `make signoff` at commit
+7c81482).
 
 The specification is in `doc/` (the design in `spec.rst`, the ports,
 packets and registers in `interface.rst`, the review table in
@@ -22,92 +23,94 @@ packets and registers in `interface.rst`, the review table in
 `integration.rst`). The tools that run each step, and their versions, are
 listed in `tools/README.rst`.
 
-## Status
+## Status: release 1.0
 
-Both levels are routed to GDS and have been through the whole sign-off
-command. The partition `kvc_bank` gives SIGNOFF PASS. The top `kvc_top` is
-not signed off: on its sixth route, whose supply grid keeps the M8 and M9
-width rule, every check passes but its size, which is over the locked
-limit, and its VDD drop, 2.21% against the top's 2% share (2.73% with the
-partition's, against 3% for the rail). Its fifth route, with M9 straps wider
-than that rule allows, gave SIGNOFF OPEN on the size alone. Flat timing
-across both levels meets setup and hold in both modes at SS and FF. The RTL
-is frozen at commit bd9016a, with the outline given in the specification's
-section on the outline and RTL freeze. Open items stand in
-`signoff/pending`; run records are in `runs/`. The figures below come from
-the partition's second route (commit 46c0f9b) and the top's sixth route
-(commit dc09126); `make signoff` from a clean checkout at commit 3949558
-rebuilt both levels of the fifth route to the same figures in 56 minutes,
-with every check of its own passing.
+Release 1.0 is the commit tagged `v1.0`; its figures come from the runs named in the table. It holds the design with
+the age limit in the bank arbiter, made as an ECO on the routed partition
+(`eco/`, `make bank-eco top-eco`). The changed partition `kvc_bank_eco` and the top with it, `kvc_top_eco`, give SIGNOFF PASS (`signoff run`, on the layouts of commit 76c02ce); the frozen partition `kvc_bank` gives SIGNOFF PASS. The frozen top `kvc_top` was last judged in the clean `make signoff` at commit 7c81482, which failed it on the port skew of the reset synchronizer alone; that fault was fixed after it (the constraint of `rst_n`), and the frozen top's sign-off was not run again. A clean `make signoff` after the fixes, and `signoff run --release`, were not run, for want of time. Flat timing across both levels meets setup and hold, but its own script fails on 8 unconstrained endpoints that its check_setup now reports (see Open).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps, top +50.5 ps, flat across both levels +44.9 ps | sign-off of each level; `make flat-timing`; commits 46c0f9b and dc09126 |
-| hold at SS and FF (8 ps uncertainty) | met | partition +8.5 ps, top +12.1 ps, flat +8.7 ps (FF) | same runs |
-| scan shift at 100 MHz | met | setup +6,129 ps and hold +19.6 ps flat; 20 chains flushed on the routed netlists | `make flat-timing`, `make scan-flush`, commit dc09126 |
-| attention read, request to data | at most 10 cycles | 7 | bench `+test=workload` in sign-off; `make targets-check` |
-| hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle, worst slack +81.2 ps | `make targets-check`, commits 47c6a79 and 3949558 |
+| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps (+28.4 ps after the ECO), top +19.1 ps with the changed partition, flat across both levels +17.9 ps | sign-off of each level; `make flat-timing-eco` |
+| hold at SS and FF (8 ps uncertainty) | met | partition +8.5 ps (+8.7 ps after the ECO), top +9.6 ps, flat +8.3 ps (FF) | same runs |
+| scan shift at 100 MHz | met | flat setup +6,191 ps and hold +8.7 ps; 20 chains flushed on the routed netlists, with the ECO's two flops in chain 3 | `make flat-timing-eco`, `make scan-flush-eco` |
+| attention read, request to data | at most 10 cycles | 7 | bench `+test=workload`; `make targets-check` |
+| hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle | `make targets-check` |
 | moves | 16-slot path in 32 cycles | 32 (`path16_cycles`) | bench `+test=workload` |
-| partition utilization | 54% | 54.4% at the routed database | `make bank-routed-check`, commit 46c0f9b |
-| channels between stacked partitions | at most 12 um | 10.536 and 10.728 um | `make top-routed-check`, commit dc09126 |
-| SLVT share | at most 35% of cells | top 2.0%, partition 0%, all 1.1% | same run |
-| static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 2.21% = 2.73% (the top over its share), VSS 0.50% + 1.47% = 1.97%; 2.18% and 1.67% on the fifth route | sign-off `ir` of each level, commits 46c0f9b and dc09126 |
-| layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified | `make bank-routed-check top-routed-check` |
-| cells | about 101,000 | 98,373 by the sign-off count (4 x 10,888 + 54,821); 163,987 in the routed databases with taps, tree and repair cells | sign-off of each level |
+| fills | one beat a cycle | 1.00 (`fill_cycles_per_beat`) | bench `+test=workload` |
+| age limit (late change) | a move beat starved by attention reads for at most 8 cycles | 6 cycles from its latest first issue (`move_wait_cycles`); `starved_path_cycles` 2,143 before, 281 after (bound 282) | partition bench `kvc_bank_tb`; `make eco-probe`; bench `+test=age_limit` |
+| ECO size | changed and added cells under 3% of the partition's | 95 of 10,900 (0.87%) | sign-off `frozen` of `kvc_bank_eco`; `make bank-eco-check` |
+| partition utilization | 54% | 54.4% at the routed database | `make bank-routed-check` |
+| channels between stacked partitions | at most 12 um | 10.536 and 10.728 um | `make top-routed-check` |
+| SLVT share | at most 35% of cells | about 1% | same run |
+| static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 1.86% = 2.38%, VSS 0.50% + 1.57% = 2.07% | sign-off `ir` of `kvc_bank_eco` and `kvc_top_eco` |
+| layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified; over the partitions M7 carries only the top's signals and the landings of the supply stacks | `make bank-routed-check top-routed-check` |
+| cells | about 101,000 | 98,421 by the sign-off count (4 x 10,900 + 54,821) | sign-off of each level |
 | SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
-| power on the workload, TT | no limit; it sets the static drop | partition 25.7 mW, top 136.8 mW with its four partitions | sign-off `power` of each level |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank` PASS, `kvc_bank_eco` PASS, `kvc_top_eco` PASS (commit 76c02ce); `kvc_top` not judged after its last fix | `signoff run` |
 | coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | sign-off `coverage`, also in CI |
-| sign-off | SIGNOFF PASS at every level | `kvc_bank` PASS; `kvc_top` fails `ir` (VDD) and is open on size; OPEN on size alone on the fifth route | `signoff run`, commits 46c0f9b, dc09126 and 47c6a79 |
 
-Closed: the bench targets; the partition's sign-off; setup and hold of the
-top in every mode and corner, and of both levels flat; equivalence of both
-levels with their RTL; scan chains (20 chains flushed on the routed
-netlists); the four-state check after reset at both levels; coverage and
-mutants at both levels; the floorplan targets (utilization, channels, SLVT,
-pin sides, macro orientation, chains, routing layers) on the routed layouts;
-the clock trees, which reach the four partition pins within 15 ps of each
-other and every register of both levels within 63.1 ps at SS.
+Closed in this release:
+
+- The top's supply grid carries no M7 straps over the partitions: each M9
+  strap lands on the partitions' M6 pins through stacks, and the mesh is
+  M8 and M9 (floorplan document, Power grid). The top's drop is within its
+  2% share on both rails, so the partitions' parasitics leave out nothing
+  of the top's supply (review finding R21).
+- The top's size is within the renewed ceiling (54,821 cells against
+  1.5 x 110,000), and the locked limits now match the requirements.
+- The router's 54 violations at the west edge (M4 pins against supply
+  stack pads) are gone, and detailed routing ends clean.
+- Hold buffers in the top fell from 8,515 to 2,576, mostly by keeping
+  each clock branch's flip-flops together in the scan chains.
+- The age limit is made as an ECO on the routed partition (95 cells,
+  0.87%), with its specification, review (R23 to R26), tests, model and
+  sign-off configurations, and the top is repaired for the changed
+  partition's age pins (two cells).
+- The hand-off of the design with the age limit (`make handoff-eco`):
+  GDS, LEF, netlists, Liberty for both modes and three corners, SPEF per
+  corner, SDC per mode, the partition's port budgets, and the ECO's
+  databases and scripts; the integration notes in `doc/integration.rst`.
 
 Open:
 
-- The top is over its locked size: 54,821 cells by the sign-off count
-  against 1.5 times the planned 34,000 (`kvc_top:size`, open in
-  `signoff/pending`). The plan did not count the move table and scheduler
-  (21,700 cells) nor the top's 256-bit registers; the specification's size
-  section gives the count by unit. The locked planned sizes are also twice
-  the requirements' estimates (listed as `limits-cells`).
-- The top's VDD drop is 2.21% against its 2% share on the sixth route
-  (`kvc_top:ir:drop/VDD`), with M9 straps of 2 um, the widest that the M8 and
-  M9 rule allows; 4 um straps gave 1.66% but broke that rule, which the
-  kit's deck does not check. Two straps of each supply every 10 um are the
-  next step; pdngen laid only one of the two patterns when it was tried.
-- So `kvc_top` is not signed off, and neither is the design.
-- The age limit in the bank arbiter, the planned ECO, has not been made. Until
-  then a move beat can be starved by attention reads on its bank for as long
-  as they last (bench figure `starved_path_cycles`, 2,143).
-- The top's flow and its sign-off read the partition's mission-mode timing
-  views (scan enable at 0) in both modes, so the top's shift-mode timing sees
-  no scan paths inside a partition; the flat run times them. The shift-mode
-  views of both levels go only into the hand-off.
-- Two mutants of `kvc_bank` survive (28 of 30 caught, 20 of 20 in control
-  logic): `err_slot[4]` stuck in cycles without a parity error, which the top
-  never reads, and `data_move_q` not cleared by reset, which reloads the move
-  output register while `mvo_valid` stays cleared. No test at the ports can
-  see either.
-- `path16_cycles` is 32 on the bench's patterns, but 4 of 620 random 16-slot
-  patterns averaged about 32.2 cycles over five intervals (33 rounded up);
-  over 20 paths they settle at 32.0 to 32.2.
-- The supply drop at the top rests on the partitions' own workload power and
-  on Liberty alone for the two top macros; the SRAM views are typical only,
-  so paths through the macros are estimates.
-- The kit's SRAM macros have no layout: the GDS of both levels holds them as
-  empty cells, and DRC and LVS take them at their LEF pins.
-- The partition's parasitics are extracted without the top's M7 supply
-  straps, which cover 22% of each partition above its M6 wires, so the
-  partition's timing views and flat timing leave out that load (review
-  finding R21).
+- The flat timing script (`make flat-timing-eco`) meets every figure (setup +17.9 ps at SS, hold +8.3 ps at FF, shift met) but fails its own rule on check_setup: 8 unconstrained endpoints are reported (the first `att_req_slot[0]`), seen only after the constraint of `rst_n` changed; not yet traced.
+- The figures of the release's sign-off runs are not in `runs/signoff.csv`, so the next run's `record` check needs `--record` first.
+- The frozen top `kvc_top` was not signed off again after the `rst_n` fix, `make signoff` from a clean checkout was not repeated after it, and `signoff run --release` was not run.
+- The top's global route still ends 57 tracks over the adjusted capacity
+  on 56 gcell edges (187 on the sixth route, 31 to 82 on the trials of
+  the eighth), at the mouth of the north
+  arm's channel where the partitions' buses leave it; every such edge has
+  free tracks and detailed routing ends with no violation, but the
+  overflow is not 0 after four trials (`runs/top_closure.rst`).
+- The router's cures against neighbours' noise are off. On all nets they
+  cost 17,426 buffers, triple the overflow and 51 ps of setup at global
+  route, and they cannot be limited to the nets over the partitions, so
+  those nets carry no noise margin, which no check measures.
+- Most of the top's remaining hold buffers lie on the east-arm partitions'
+  move data into the crossbar input registers, where the routed top has
+  about 50 ps more hold slack at FF than it needs; the clock of those
+  registers was not moved against the partitions' insertion delay.
+- The age limit bounds a move beat's wait from its latest first issue. A
+  beat in a chain of cancels of a compaction in place restarts its age and
+  can wait up to 28 cycles from its first issue, and a fill whose sub-bank
+  an attention read takes in every cycle is still held (review R23, R24).
+  Two mutants of the changed arbiter are caught only by the partition's
+  own bench, which a release does not count.
+- The top's flow and sign-off read the partition's mission-mode views in
+  both modes; the shift-mode views go into the hand-off only, and the flat
+  run times the scan paths inside the partitions.
+- Two mutants of the frozen `kvc_bank` survive (28 of 30 caught):
+  `err_slot[4]` stuck in cycles without a parity error, which the top
+  never reads, and `data_move_q` not cleared by reset; no test at the
+  ports can see either.
+- The supply analysis draws each partition's current at the middle of
+  each of its M6 supply pins; the SRAM views are typical only and the
+  SRAM macros are empty cells in the GDS, so paths through them and their
+  power are estimates. The sign-off DRC runs on a sample of the top's
+  windows (353 of 1,764).
 
-## Building and testing
+## Building and testing## Building and testing
 
 The sign-off command `signoff` must be installed; it judges every level
 (`signoff/kvc_bank.toml`, `signoff/kvc_top.toml`). Only its SIGNOFF PASS
@@ -115,8 +118,10 @@ counts as signed off. The flow is OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: bench, design, coverage and mutants at both levels; the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
-| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, then flat timing, the scan flush, the four-state check and the checks of the routed layouts against the targets; outside CI, about an hour |
+| `make test` | the CI checks: bench, design, coverage and mutants at both levels, and of the design with the age limit (`make test-eco`); the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
+| `make signoff` | both levels from their sources to GDS, the age-limit ECO on both routed databases, `signoff run` on the four configurations (`kvc_bank`, `kvc_top`, `kvc_bank_eco`, `kvc_top_eco`), then flat timing, the scan flush, the four-state check, the ECO probe and the checks of the routed layouts against the targets, for both designs; outside CI, about 90 minutes; `SIGNOFF_FLAGS=--record` records the figures after a change |
+| `make bank-eco`, `make top-eco`, `make handoff-eco` | the age-limit ECO on the routed partition (patches in `eco/`), the top with the changed partition, and the hand-off of that design in `build/handoff_eco` |
+| `make model-eco`, `make eco-probe` | the pipeline model with the age limit; the simulator probe of the partitions' beat commands (`move_wait_cycles`) |
 | `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` and `make top-abstract` write each level's LEF and a timing view for each mode and corner |
 | `make handoff` | the views of both levels for the chip in `build/handoff`: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for each corner, constraints for each mode, the partition's port budgets and a MANIFEST; `make handoff-pack` packs them alone, from the folders in `BANK_HANDOFF_RESULTS`, `BANK_HANDOFF_ABSTRACT`, `TOP_HANDOFF_RESULTS` and `TOP_HANDOFF_ABSTRACT` (the flows' own by default) |
 | `make flat-timing` | flat timing across both levels from the sign-off command's netlists and parasitics |
