@@ -144,6 +144,37 @@ puts "== check_setup"
 with_output_to_variable findings {check_setup -verbose}
 puts $findings
 set warnings [regexp -all -line {^Warning} $findings]
+
+# with a path delay exception in the constraints, the timer also lists input ports that drive nothing
+# (the bank bits of att_req_slot) as unconstrained endpoints; such a port starts no path, so it is
+# counted apart, and the finding stands if anything else is listed
+set unloaded {}
+set endpoints {}
+set listing 0
+foreach line [split $findings \n] {
+  if {[regexp {^Warning: There (is|are) \d+ unconstrained endpoint} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+(\S+)$} $line -> name]} {
+    lappend endpoints $name
+  } else {
+    set listing 0
+  }
+}
+if {[llength $endpoints]} {
+  foreach name $endpoints {
+    set port [get_ports -quiet $name]
+    if {[llength $port] && [get_property $port direction] eq "input"} {
+      set net [get_nets -quiet -of_objects $port]
+      if {![llength $net] || ![llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend unloaded $name
+      }
+    }
+  }
+  if {[llength $unloaded] == [llength $endpoints]} {
+    incr warnings -1
+  }
+}
+puts "unloaded inputs listed as endpoints: [llength $unloaded] [lsort $unloaded]"
 puts "check_setup warnings: $warnings"
 
 # latency at each register and macro clock pin, taken midway between early and late as the sign-off helper
