@@ -36,15 +36,33 @@ kvc_top,bench_att_read_cycles,7
 kvc_top,bench_fill_cycles_per_beat,1
 kvc_top,bench_path16_cycles,32
 kvc_top,bench_starved_path_cycles,2143
-kvc_top,cell_area_um2,11087.6
+kvc_top,cell_area_um2,10610.6
 kvc_top,core_area_um2,172633
 kvc_top,die_area_um2,172633
-kvc_top,excepted_endpoints,40
-kvc_top,exceptions,4
-kvc_top,hold_slack_ns,0.012088
+kvc_top,excepted_endpoints,48
+kvc_top,exceptions,8
+kvc_top,hold_slack_ns,0.009575
+kvc_top,max_delays_ns,11
 kvc_top,period_ns,1
-kvc_top,power_mw,136.842
-kvc_top,setup_slack_ns,0.050619
-kvc_top,synth_cells,55254
+kvc_top,power_mw,136.75
+kvc_top,setup_slack_ns,0.019057
+kvc_top,synth_cells,55120
 kvc_top,timed_endpoints,58310
-kvc_top,wire_length_um,1.36628e+06
+kvc_top,wire_length_um,1.4023e+06
+kvc_top_eco,bench_att_read_cycles,7
+kvc_top_eco,bench_fill_cycles_per_beat,1
+kvc_top_eco,bench_path16_cycles,32
+kvc_top_eco,bench_starved_path_cycles,281
+kvc_top_eco,cell_area_um2,10610.7
+kvc_top_eco,core_area_um2,172633
+kvc_top_eco,die_area_um2,172633
+kvc_top_eco,excepted_endpoints,48
+kvc_top_eco,exceptions,8
+kvc_top_eco,hold_slack_ns,0.009575
+kvc_top_eco,max_delays_ns,11
+kvc_top_eco,period_ns,1
+kvc_top_eco,power_mw,137.699
+kvc_top_eco,setup_slack_ns,0.019063
+kvc_top_eco,synth_cells,55120
+kvc_top_eco,timed_endpoints,58326
+kvc_top_eco,wire_length_um,1.40219e+06
