@@ -142,8 +142,24 @@ ECO_TOP_RESULTS = $(ECO_TOP_WORK)/results/asap7/kvc_top/eco
 ECO_TOP_LOGS = $(ECO_TOP_WORK)/logs/asap7/kvc_top/eco
 ECO_TOP_ORFS = $(TOP_ORFS) WORK_HOME=$(ECO_TOP_WORK) FLOW_VARIANT=eco TOP_BANK_VIEWS=$(ECO_ABSTRACT)
 
+# the stage follows the content of its inputs: the routed top, the changed partition's views that the
+# top's flow reads, and the stage's scripts and settings. The routed top counts in the stamp but is no
+# prerequisite, so that nothing here remakes it.
+ECO_TOP_FROZEN_INPUTS = $(addprefix $(TOP_RESULTS)/6_final.,odb sdc spef)
+ECO_TOP_INPUTS = $(addprefix $(ECO_ABSTRACT)/kvc_bank,.lef .gds _ss.lib _tt.lib _ff.lib) \
+  $(addprefix $(ECO_ROOT)/flow/scripts/,eco_top.tcl extract_spef.tcl) $(TOP_ROOT)/$(TOP_FLOW_DIR)/config.mk \
+  $(ECO_ROOT)/tools/tools.mk
+
+$(ECO_BUILD)/stamps/top.md5: content-changed $(ECO_TOP_INPUTS)
+	@mkdir -p $(dir $@)
+	@md5sum $(filter-out content-changed,$^) $(ECO_TOP_FROZEN_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
 .PHONY: top-eco
 top-eco: bank-eco-abstract top-route
+	$(MAKE) --no-print-directory $(ECO_TOP_RESULTS)/6_final.spef
+
+$(ECO_TOP_RESULTS)/6_final.spef: $(ECO_BUILD)/stamps/top.md5
 	rm -rf $(ECO_TOP_WORK)
 	mkdir -p $(ECO_TOP_RESULTS) $(ECO_TOP_LOGS)
 	cp $(TOP_RESULTS)/6_final.odb $(ECO_TOP_RESULTS)/6_0_frozen.odb
