@@ -14,23 +14,18 @@ that repairs the nets into the partitions' age pins (2 cells added, 2
 resized). ``make handoff`` still packs the design without the limit into
 ``build/handoff``.
 
-The figures below come from one ``make signoff`` on a clean checkout at
-commit 7c81482. That run built the partition a third time, to the layout and
-figures of its second route, made the age-limit ECO on it, and built the
-top's eighth route. The design with the age limit is the eighth route with
-the changed partition's views, and the flat timing and scan flush of that
-run use the changed partition's netlist and parasitics. Each hand-off names
-its sources in its MANIFEST.
-
-The release's layouts (commit 76c02ce) differ from that run's by the
-constraint of ``rst_n`` and the top's ECO stage; on them the changed
-partition and the top with it give SIGNOFF PASS, with setup +19.1 ps and
-hold +9.6 ps at the top and a drop of 1.86% and 1.57%. In the clean run the changed partition gives SIGNOFF PASS, and setup and hold are
-met at both levels and flat across them (+20.7 ps setup at SS, +8.7 ps hold
-at FF). The top is not signed off. With the changed partition its sign-off
-fails five checks (frozen, DRC, LVS, clocks and electrical), and the eighth
-route with the frozen partition fails the clock check. The failures are
-listed under Open items. Two of them bear on the hand-off's files.
+The figures below come from one ``make signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout at commit f78e53f. That run built the partition and the
+top's eighth route, made the age-limit ECO on the routed partition and the
+top's ECO stage, and gave SIGNOFF PASS under the release bars for the
+frozen partition and top and for the changed partition and the top with
+it. Flat timing across both levels meets setup and hold in both modes at
+SS and FF (with the age limit +17.9 ps setup at SS and +8.3 ps hold at FF
+in mission mode), and the scan flush passes. The design with the age limit
+is the eighth route with the changed partition's views, and the flat
+timing and scan flush of that design use the changed partition's netlist
+and parasitics. ``make handoff-eco`` ran on a second clean checkout at the
+same commit. Each hand-off names its sources in its MANIFEST.
 
 Outline
 -------
@@ -155,8 +150,8 @@ sources.
      - 2.07%
 
 The drops are the sign-off command's at TT (0.7 V), on the design with the
-age limit in the clean run at commit 7c81482, with the workload's power:
-137.4 mW for the block, of which 25.9 mW for each changed partition. Both
+age limit in the clean run at commit f78e53f, with the workload's power:
+137.7 mW for the block, of which 25.9 mW for each changed partition. Both
 rails are worst in ``u_bank0``, at (77.112, 423.573) um for VDD. Every level
 keeps its share. With the frozen partition the eighth route reads 1.85% and
 1.56% at the top.
@@ -180,49 +175,48 @@ which the views carry as clock-tree arcs.
      - inside the partition, SS: mean (range)
      - inside, FF: mean
    * - ``u_bank0``
-     - 232.4
-     - 143.2
-     - 215.7 (207.1 to 225.7)
-     - 115.5
+     - 207.8
+     - 115.0
+     - 217.0 (208.3 to 227.0)
+     - 114.8
    * - ``u_bank1``
-     - 229.7
-     - 135.1
-     - 218.0 (209.3 to 228.0)
-     - 116.1
+     - 204.6
+     - 111.9
+     - 217.2 (208.5 to 227.2)
+     - 114.8
    * - ``u_bank2``
-     - 203.0
-     - 119.2
-     - 217.9 (209.2 to 227.9)
+     - 193.5
+     - 107.1
+     - 220.2 (211.6 to 230.2)
      - 115.9
    * - ``u_bank3``
-     - 199.4
-     - 117.7
-     - 217.8 (209.2 to 227.8)
-     - 115.8
+     - 200.4
+     - 118.6
+     - 215.1 (206.4 to 225.1)
+     - 114.1
 
 Over every register and macro clock pin of both levels (36,827 pins) the
-clock arrives between 402.0 and 500.4 ps at SS (mean 428.3 ps, the top's own
-registers and macros 419.0 ps) and between 226.3 and 286.2 ps at FF (mean
-242.3 ps). The latest pin is the slot map macro's clock. These figures come
-from the flat timing of the design with the age limit
-(``make flat-timing-eco``) in the clean run at commit 7c81482.
+clock arrives between 405.1 and 434.8 ps at SS (mean 417.2 ps, the top's own
+registers and macros 414.1 ps) and between 215.7 and 242.1 ps at FF (mean
+229.7 ps). The latest pins at SS are inside ``u_bank0``. The figures inside
+a partition are its registers' arrival less its pin's. They come from the
+flat timing of the design with the age limit (``make flat-timing-eco``) in
+the clean run at commit f78e53f.
 
 The sign-off command times one level at a time from its own ``clk`` port.
-It puts the mean register arrival at 419.0 ps at SS, 303.8 ps at TT and
-238.0 ps at FF for ``kvc_top`` with the changed partition's views, and at
+It puts the mean register arrival at 414.2 ps at SS, 298.4 ps at TT and
+232.5 ps at FF for ``kvc_top`` with the changed partition's views, and at
 224.6, 156.7 and 118.9 ps for the changed ``kvc_bank``. The changed
 partition's timing views give, at zero input transition, a clock-tree path
 of 192.5 to 226.8 ps at SS and 100.8 to 124.2 ps at FF from its pin. The
 views' arcs are the early and late arrivals under the 5% OCV derates, while
 the flat figures are taken midway between the two. The top's views with the
-changed partition are written only by ``make handoff-eco``, which the clean
-run did not include.
+changed partition are written by ``make handoff-eco``.
 
-At SS the top's reset synchronizer is clocked late. Its flip-flop
-``u_reset_sync.sync_rst_n`` sees the clock at 484.6 ps against the mean of
-419.0 ps, so the skew over the registers at the top's ports is 65.6 ps
-against the sign-off limit of 50 ps (2 of 2,679 registers over). TT
-(49.2 ps) and FF (38.4 ps) pass.
+The reset synchronizer's two flip-flops are not port registers: ``rst_n``
+reaches only their asynchronous clears and carries a bound without the
+clock's latency (Port budgets), so the skew over the registers at the
+top's ports is 8.6 ps at SS and 9.1 ps at FF (at most 50 ps).
 
 Reset and scan
 --------------
@@ -267,15 +261,15 @@ chain with an odd number of inversions returns its pattern inverted.
 The ECO puts its two new age flip-flops on chain 4b + 3, which had 1,472
 before. All 20 chains were flushed without a wrong or unknown bit on the
 routed netlists of the eighth top route and the changed partition
-(``make scan-flush-eco``, clean run at commit 7c81482).
+(``make scan-flush-eco``, clean run at commit f78e53f).
 
 Port budgets
 ------------
 
 A budget is the external delay that the block's constraints assume at a port,
 counted from the mean clock arrival at the registers of the level. For the
-block's ports that mean lies about 420 ps after the edge at ``clk`` at SS
-(419.0 ps over the top's own registers, in the flat timing and in the
+block's ports that mean lies about 414 ps after the edge at ``clk`` at SS
+(414.1 ps over the top's own registers in the flat timing, 414.2 ps in the
 sign-off).
 Every input is driven by ``BUFx4_ASAP7_75t_R`` and every output sees 4 fF.
 The minimum external delay is 0 at every port of the block.
@@ -303,7 +297,8 @@ The minimum external delay is 0 at every port of the block.
    * - ``rst_n``
      - 500
      - 3,000
-     -
+     - bound of 1,000 ps (10,000 ps in shift) to the synchronizer's
+       asynchronous clears, without the clock's latency; no hold check
    * - ``scan_in``, ``scan_out``
      - 500
      - 3,000
@@ -318,7 +313,7 @@ top's routes must meet: in mission mode 660 ps for inputs and 600 ps for
 outputs, which leave the partition 310 and 370 ps of the 1,000 ps cycle
 after 30 ps of uncertainty, and 3,000 ps in shift. Inputs have a minimum of
 30 ps and outputs 0. The budgets count from the partition's mean register
-arrival, about 217 ps after its clock pin at SS (215.7 to 218.0 ps in the
+arrival, about 217 ps after its clock pin at SS (215.1 to 220.2 ps in the
 flat timing). The derivation is in the floorplan document of kvc_bank (port
 budgets section), and ``kvc_bank.budgets.csv`` lists every port for each
 mode. The ECO changes no budget, and the changed partition is signed off
@@ -334,8 +329,10 @@ database, ``build/eco/orfs/results/asap7/kvc_bank/eco``, and its LEF and
 timing models from the views of that database in ``build/eco/abstract``
 (``make bank-eco-abstract``). The top's LEF and timing models are written
 again over the changed partition's models, into ``build/eco/top_abstract``.
-The top's GDS, netlist and parasitics come from its own routed database,
-which the ECO leaves as it was.
+The top's GDS, netlist and parasitics come from the database of its ECO
+stage, ``build/eco/top/results/asap7/kvc_top/eco`` (``make top-eco``): the
+eighth route with the nets into the partitions' age pins repaired, and the
+GDS merged with the changed partition's layout.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +342,7 @@ which the ECO leaves as it was.
      - built from
    * - ``LEVEL.gds``
      - the final stage of the level's layout flow. The top's GDS holds the
-       frozen partition's layout in its ``kvc_bank`` cell (see Open items).
+       changed partition's layout in its ``kvc_bank`` cell.
    * - ``LEVEL.lef``
      - the routed database (``make bank-eco-abstract``, and the top's
        abstract in ``make handoff-eco``).
@@ -419,41 +416,16 @@ Estimates
 Open items
 ----------
 
-The items below were found by the clean run at commit 7c81482 and fixed
-after it (the ``rst_n`` constraint, the top's ECO stage, which also merges
-the changed partition's GDS, and its configuration); the release's top
-gives SIGNOFF PASS. The clean run at commit 7c81482 did not sign off the top. The sign-off of
-the eighth route with the changed partition's views failed these checks,
-and the one of the eighth route with the frozen partition failed the clock
-check alone. The project's own checks of that run passed, the flat timing
-and scan flush of both designs included.
+No sign-off check fails on the hand-off's design. What the README lists as
+open bears on the hand-off as follows:
 
-.. list-table::
-   :header-rows: 1
-   :widths: 16 48 36
-
-   * - check
-     - finding
-     - bearing on the hand-off
-   * - frozen
-     - not run, because the configuration names the top's routed layout
-       itself as the frozen start, which the command refuses. An error
-       counts as a failure.
-     - none, since the top's files are those of its routed database
-   * - DRC, LVS
-     - "kvc_bank is not drawn as in its library": the top's GDS holds the
-       frozen partition's layout, so LVS traced no connection
-     - ``kvc_top.gds`` must take its ``kvc_bank`` cell from
-       ``kvc_bank/kvc_bank.gds``, a merge that no check has seen
-   * - clocks
-     - port skew of 65.6 ps at SS (at most 50 ps) at the reset synchronizer,
-       on both designs (Clock section)
-     - the top's views carry the late arrival
-   * - electrical
-     - slew of 557.7 ps at ``u_bank3/mv_age[3]`` and 339.3 ps at
-       ``u_bank1/mv_age[3]`` at SS, over the 303.7 ps of the changed
-       partition's view, and over at TT as well. The age pins that the ECO
-       reads load 10.7 fF (``mv_age[3]``) and 9.4 fF (``mv_age[2]``) at SS,
-       against 0.04 fF while unread, and the top drives them through its
-       routed cells.
-     - the top's drivers of ``mv_age[3]`` need repair in its layout
+- The nets into and over the partitions were routed without the router's
+  cures against neighbours' noise, and no check measures crosstalk, so the
+  views carry no noise margin.
+- The top's global route ends 57 tracks over the adjusted capacity at the
+  mouth of the north arm's channel; detailed routing and the sign-off DRC
+  find no violation there.
+- The top's flow and sign-off read the partition's mission-mode views in
+  both modes. The partition's shift-mode views are in the hand-off and the
+  flat run times the scan paths inside the partitions, but no sign-off of
+  the top has read them.

@@ -236,3 +236,72 @@ faults, record``. Flat timing on it met setup (+17.9 ps at SS) and hold
 (+8.3 ps at FF), but the flat script failed its own check_setup rule on 8
 unconstrained endpoints, which was not traced. The frozen top was not
 judged again after the ``rst_n`` change.
+
+Flat check_setup and the clean run at commit f78e53f
+----------------------------------------------------
+
+The 8 endpoints that the flat script's check_setup listed after the
+``rst_n`` change were these lines of its report (``make flat-timing-eco``):
+
+::
+
+  Warning: There are 8 unconstrained endpoints.
+    att_req_slot[0]
+    att_req_slot[1]
+    att_req_slot[8]
+    ...
+
+They are the bank bits of ``att_req_slot`` (bits 0, 1, 8, 9, 16, 17, 24
+and 25), input ports that drive nothing, since the two low bits of a lane's
+slot name the bank, which is the lane's own (the interface requires them to
+equal the lane number). With the ``set_max_delay`` of ``rst_n`` taken
+out of the constraints the listing vanished, and with it back it returned:
+once a path delay exception stands, the timer lists unloaded inputs among
+the unconstrained endpoints. Such a port starts no path, so the script now
+counts them apart and prints them, and any other unconstrained endpoint
+still fails it (commit 6532e05). With the scan input's delay taken out of
+the shift constraints, as a bad input, the script reported 2 warnings and
+failed.
+
+The clean ``make signoff SIGNOFF_FLAGS=--release`` at commit f78e53f
+(a fresh clone, 4 threads, 1 h 40 min) rebuilt both levels and the ECO
+and gave:
+
+::
+
+  SIGNOFF PASS kvc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kvc_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+  SIGNOFF PASS kvc_bank_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+  SIGNOFF PASS kvc_top_eco: 30 passed; not applicable: lock, antenna, rebuilt, faults
+  PASS  clocks  port_skew/func/SS/clk: 0.0085895 ns (at most 0.05), ... 0 of 2677 port registers over
+
+and every check of the project's own passed (flat timing and scan flush of
+both designs, the four-state check, the ECO probe with ``move_wait_cycles``
+6, the checks of the routed layouts and targets). The ``lock`` check had
+nothing to compare in the clone and was not applicable; ``signoff lock`` in
+the working tree gave LOCK PASS (0 of 2 locked files missing or changed).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``kvc_top``
+     - ``kvc_top_eco``
+   * - setup and hold at sign-off (ps)
+     - +19.1 and +9.6
+     - +19.1 and +9.6
+   * - port skew at SS and FF (ps)
+     - 8.6 and 9.1
+     - 8.6 and 9.1
+   * - static drop VDD / VSS, top
+     - 1.85% / 1.56%
+     - 1.86% / 1.57%
+   * - flat setup at SS and hold at FF, mission mode (ps)
+     - +16.0 and +7.7
+     - +17.9 and +8.3
+   * - flat setup in shift mode at SS and FF (ps)
+     - +6,197.9 and +6,531.0
+     - +6,199.9 and +6,545.8
+   * - flat check_setup warnings
+     - 0
+     - 0

@@ -14,7 +14,7 @@ bank partition, `kvc_bank`, on an L-shaped outline: 18 SRAM macros and about
 98,000 cells. The picture shows the routed top, with the partitions in the
 arms and the top's logic in the elbow (run: `make top-route`, the top's
 eighth route in `runs/runs.rst`, from the clean `make signoff` at commit
-7c81482).
+f78e53f).
 
 The specification is in `doc/` (the design in `spec.rst`, the ports,
 packets and registers in `interface.rst`, the review table in
@@ -25,29 +25,41 @@ listed in `tools/README.rst`.
 
 ## Status: release 1.0
 
-Release 1.0 is the commit tagged `v1.0`; its figures come from the runs named in the table. It holds the design with
-the age limit in the bank arbiter, made as an ECO on the routed partition
-(`eco/`, `make bank-eco top-eco`). The changed partition `kvc_bank_eco` and the top with it, `kvc_top_eco`, give SIGNOFF PASS (`signoff run`, on the layouts of commit 76c02ce); the frozen partition `kvc_bank` gives SIGNOFF PASS. The frozen top `kvc_top` was last judged in the clean `make signoff` at commit 7c81482, which failed it on the port skew of the reset synchronizer alone; that fault was fixed after it (the constraint of `rst_n`), and the frozen top's sign-off was not run again. A clean `make signoff` after the fixes, and `signoff run --release`, were not run, for want of time. Flat timing across both levels meets setup and hold, but its own script fails on 8 unconstrained endpoints that its check_setup now reports (see Open).
+Release 1.0 is the commit tagged `v1.0`. Its figures come from one
+`make signoff SIGNOFF_FLAGS=--release` on a clean checkout at commit
+f78e53f. The tagged commit follows it with the README, the notes in `doc/`,
+the records in `runs/`, and a stamp that lets `make top-eco` skip the top's
+ECO stage when its inputs' content is unchanged (the stage's recipe is as
+it was). That run built both levels from
+their sources, made the age-limit ECO on the routed partition (`eco/`,
+`make bank-eco top-eco`), and gave SIGNOFF PASS under the release bars at
+all four configurations: the frozen partition `kvc_bank`, the frozen top
+`kvc_top`, the changed partition `kvc_bank_eco` and the top with it,
+`kvc_top_eco`. Flat timing across both levels meets setup and hold in
+both modes at SS and FF, and every check of the project's own passed. The
+design is signed off; the items under Open are misses of the project's own
+goals and checks that the sign-off does not make.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps (+28.4 ps after the ECO), top +19.1 ps with the changed partition, flat across both levels +17.9 ps | sign-off of each level; `make flat-timing-eco` |
-| hold at SS and FF (8 ps uncertainty) | met | partition +8.5 ps (+8.7 ps after the ECO), top +9.6 ps, flat +8.3 ps (FF) | same runs |
-| scan shift at 100 MHz | met | flat setup +6,191 ps and hold +8.7 ps; 20 chains flushed on the routed netlists, with the ECO's two flops in chain 3 | `make flat-timing-eco`, `make scan-flush-eco` |
+| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps (+28.4 ps after the ECO), top +19.1 ps, flat across both levels +16.0 ps (+17.9 ps with the ECO) | sign-off of each level; `make flat-timing flat-timing-eco` |
+| hold at SS and FF (8 ps uncertainty) | met | partition +8.5 ps (+8.7 ps after the ECO), top +9.6 ps, flat +7.7 ps (+8.3 ps with the ECO), all at FF | same runs |
+| scan shift at 100 MHz | met | flat setup +6,197.9 ps at SS (+6,199.9 ps with the ECO), hold +7.7 ps at FF (+8.3 ps); 20 chains flushed on the routed netlists, with the ECO's two flops in chain 3 | `make flat-timing-eco`, `make scan-flush-eco` |
 | attention read, request to data | at most 10 cycles | 7 | bench `+test=workload`; `make targets-check` |
 | hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle | `make targets-check` |
 | moves | 16-slot path in 32 cycles | 32 (`path16_cycles`) | bench `+test=workload` |
 | fills | one beat a cycle | 1.00 (`fill_cycles_per_beat`) | bench `+test=workload` |
 | age limit (late change) | a move beat starved by attention reads for at most 8 cycles | 6 cycles from its latest first issue (`move_wait_cycles`); `starved_path_cycles` 2,143 before, 281 after (bound 282) | partition bench `kvc_bank_tb`; `make eco-probe`; bench `+test=age_limit` |
-| ECO size | changed and added cells under 3% of the partition's | 95 of 10,900 (0.87%) | sign-off `frozen` of `kvc_bank_eco`; `make bank-eco-check` |
+| ECO size | changed and added cells under 3% of the partition's | 95 of 10,900 (0.87%: 53 added, 42 removed) | sign-off `frozen` of `kvc_bank_eco`; `make bank-eco-check` |
 | partition utilization | 54% | 54.4% at the routed database | `make bank-routed-check` |
 | channels between stacked partitions | at most 12 um | 10.536 and 10.728 um | `make top-routed-check` |
 | SLVT share | at most 35% of cells | about 1% | same run |
 | static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 1.86% = 2.38%, VSS 0.50% + 1.57% = 2.07% | sign-off `ir` of `kvc_bank_eco` and `kvc_top_eco` |
 | layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified; over the partitions M7 carries only the top's signals and the landings of the supply stacks | `make bank-routed-check top-routed-check` |
-| cells | about 101,000 | 98,421 by the sign-off count (4 x 10,900 + 54,821) | sign-off of each level |
+| cells | about 101,000 | 98,418 by the sign-off count (4 x 10,888 + 54,866), 98,466 with the ECO (4 x 10,900 + 54,866) | sign-off of each level |
 | SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
-| sign-off | SIGNOFF PASS at every level | `kvc_bank` PASS, `kvc_bank_eco` PASS, `kvc_top_eco` PASS (commit 76c02ce); `kvc_top` not judged after its last fix | `signoff run` |
+| power (workload, TT) | none given | 136.75 mW (137.70 mW with the ECO, of which 25.9 mW in each changed partition) | sign-off `power` of `kvc_top` and `kvc_top_eco` |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank`, `kvc_top`, `kvc_bank_eco` and `kvc_top_eco` SIGNOFF PASS under `--release` | `make signoff` at f78e53f |
 | coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | sign-off `coverage`, also in CI |
 
 Closed in this release:
@@ -57,16 +69,23 @@ Closed in this release:
   M8 and M9 (floorplan document, Power grid). The top's drop is within its
   2% share on both rails, so the partitions' parasitics leave out nothing
   of the top's supply (review finding R21).
-- The top's size is within the renewed ceiling (54,821 cells against
-  1.5 x 110,000), and the locked limits now match the requirements.
+- The top's size is within the renewed ceiling (54,866 cells against
+  110,000), and the locked limits match the requirements.
 - The router's 54 violations at the west edge (M4 pins against supply
   stack pads) are gone, and detailed routing ends clean.
 - Hold buffers in the top fell from 8,515 to 2,576, mostly by keeping
   each clock branch's flip-flops together in the scan chains.
+- The reset synchronizer no longer counts among the port registers:
+  `rst_n`, which reaches only its asynchronous clears, keeps a bound of one
+  period without the clock's latency and no hold check (port skew 65.6 ps
+  before, 9.1 ps now). The flat timing script tells the unloaded input bits
+  that the timer then lists as unconstrained apart from any other
+  unconstrained endpoint, which still fails it (`runs/top_closure.rst`).
 - The age limit is made as an ECO on the routed partition (95 cells,
   0.87%), with its specification, review (R23 to R26), tests, model and
-  sign-off configurations, and the top is repaired for the changed
-  partition's age pins (two cells).
+  sign-off configurations, and the top takes an ECO stage of its own for
+  the changed partition's age pins (2 cells added, 2 resized), which also
+  merges the changed partition's layout into the top's GDS.
 - The hand-off of the design with the age limit (`make handoff-eco`):
   GDS, LEF, netlists, Liberty for both modes and three corners, SPEF per
   corner, SDC per mode, the partition's port budgets, and the ECO's
@@ -74,15 +93,12 @@ Closed in this release:
 
 Open:
 
-- The flat timing script (`make flat-timing-eco`) meets every figure (setup +17.9 ps at SS, hold +8.3 ps at FF, shift met) but fails its own rule on check_setup: 8 unconstrained endpoints are reported (the first `att_req_slot[0]`), seen only after the constraint of `rst_n` changed; not yet traced.
-- The figures of the release's sign-off runs are not in `runs/signoff.csv`, so the next run's `record` check needs `--record` first.
-- The frozen top `kvc_top` was not signed off again after the `rst_n` fix, `make signoff` from a clean checkout was not repeated after it, and `signoff run --release` was not run.
 - The top's global route still ends 57 tracks over the adjusted capacity
   on 56 gcell edges (187 on the sixth route, 31 to 82 on the trials of
-  the eighth), at the mouth of the north
-  arm's channel where the partitions' buses leave it; every such edge has
-  free tracks and detailed routing ends with no violation, but the
-  overflow is not 0 after four trials (`runs/top_closure.rst`).
+  the eighth), at the mouth of the north arm's channel where the
+  partitions' buses leave it; every such edge has free tracks and detailed
+  routing ends with no violation, but the overflow is not 0 after four
+  trials (`runs/top_closure.rst`).
 - The router's cures against neighbours' noise are off. On all nets they
   cost 17,426 buffers, triple the overflow and 51 ps of setup at global
   route, and they cannot be limited to the nets over the partitions, so
@@ -110,7 +126,7 @@ Open:
   power are estimates. The sign-off DRC runs on a sample of the top's
   windows (353 of 1,764).
 
-## Building and testing## Building and testing
+## Building and testing
 
 The sign-off command `signoff` must be installed; it judges every level
 (`signoff/kvc_bank.toml`, `signoff/kvc_top.toml`). Only its SIGNOFF PASS
@@ -119,7 +135,7 @@ counts as signed off. The flow is OpenROAD-flow-scripts in `$FLOW_HOME`.
 | command | what it does |
 | --- | --- |
 | `make test` | the CI checks: bench, design, coverage and mutants at both levels, and of the design with the age limit (`make test-eco`); the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
-| `make signoff` | both levels from their sources to GDS, the age-limit ECO on both routed databases, `signoff run` on the four configurations (`kvc_bank`, `kvc_top`, `kvc_bank_eco`, `kvc_top_eco`), then flat timing, the scan flush, the four-state check, the ECO probe and the checks of the routed layouts against the targets, for both designs; outside CI, about 90 minutes; `SIGNOFF_FLAGS=--record` records the figures after a change |
+| `make signoff` | both levels from their sources to GDS, the age-limit ECO on both routed databases, `signoff run` on the four configurations (`kvc_bank`, `kvc_top`, `kvc_bank_eco`, `kvc_top_eco`), then flat timing, the scan flush, the four-state check, the ECO probe and the checks of the routed layouts against the targets, for both designs; outside CI, about 1 h 40 min at 4 threads; `SIGNOFF_FLAGS=--record` records the figures after a change, `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make bank-eco`, `make top-eco`, `make handoff-eco` | the age-limit ECO on the routed partition (patches in `eco/`), the top with the changed partition, and the hand-off of that design in `build/handoff_eco` |
 | `make model-eco`, `make eco-probe` | the pipeline model with the age limit; the simulator probe of the partitions' beat commands (`move_wait_cycles`) |
 | `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` and `make top-abstract` write each level's LEF and a timing view for each mode and corner |
