@@ -305,3 +305,44 @@ the working tree gave LOCK PASS (0 of 2 locked files missing or changed).
    * - flat check_setup warnings
      - 0
      - 0
+
+Hold repair at global route alone (trial)
+-----------------------------------------
+
+The routed top's 2,576 hold buffers are 723 from the repair after the tree
+(762 endpoints, placement parasitics) and 1,853 from the repair at global
+route (203 endpoints), whose worst hold slack reached the 10 ps margin at
+its ninth iteration with 613 buffers, after which it went on inserting
+while the worst slack stayed at +10.8 ps:
+
+::
+
+  [INFO RSZ-0046] Found 203 endpoints with hold violations.
+          9 |      82 |     613 |  ...  |  10.782 |   0.000 | g_lane\[2\].u_rsp_slice.out_data\[120\]$_DFF_P_/SI
+      final |     581 |    1853 |  ...  |  10.782 |   0.000 | g_lane\[2\].u_rsp_slice.out_data\[120\]$_DFF_P_/SI
+
+A trial to global route on the release's sources (commit 73d5a70) left the
+repair after the tree to setup (``repair_timing -setup``), so that hold
+would be repaired once, on global-route parasitics. It did not help:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release
+     - setup only after the tree
+   * - hold buffers after the tree
+     - 723 (762 endpoints)
+     - 99 (94 endpoints)
+   * - hold buffers at global route
+     - 1,853 (203 endpoints)
+     - 2,605 (809 endpoints)
+   * - clock slack at global route, the flow's estimate (ps)
+     - -37.7
+     - -68.2
+   * - global-route overflow (tracks)
+     - 57
+     - 55
+
+The flow keeps its repair after the tree. Why the repair at global route
+goes on inserting once its worst slack meets the margin was not traced.

@@ -28,9 +28,10 @@ listed in `tools/README.rst`.
 Release 1.0 is the commit tagged `v1.0`. Its figures come from one
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at commit
 f78e53f. The tagged commit follows it with the README, the notes in `doc/`,
-the records in `runs/`, and a stamp that lets `make top-eco` skip the top's
+the records in `runs/`, a stamp that lets `make top-eco` skip the top's
 ECO stage when its inputs' content is unchanged (the stage's recipe is as
-it was). That run built both levels from
+it was), and a fallback in `.ci/run` that takes pytest from the
+distribution where pip may not install it. That run built both levels from
 their sources, made the age-limit ECO on the routed partition (`eco/`,
 `make bank-eco top-eco`), and gave SIGNOFF PASS under the release bars at
 all four configurations: the frozen partition `kvc_bank`, the frozen top
