@@ -107,7 +107,11 @@ Open:
 - Most of the top's remaining hold buffers lie on the east-arm partitions'
   move data into the crossbar input registers, where the routed top has
   about 50 ps more hold slack at FF than it needs; the clock of those
-  registers was not moved against the partitions' insertion delay.
+  registers was not moved against the partitions' insertion delay. The
+  repair at global route goes on inserting buffers once its worst slack
+  meets its margin, which was not traced, and a trial that left hold to
+  that repair alone added buffers (2,704 against 2,576;
+  `runs/top_closure.rst`).
 - The age limit bounds a move beat's wait from its latest first issue. A
   beat in a chain of cancels of a compaction in place restarts its age and
   can wait up to 28 cycles from its first issue, and a fill whose sub-bank
