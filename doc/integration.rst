@@ -15,7 +15,7 @@ resized). ``make handoff`` still packs the design without the limit into
 ``build/handoff``.
 
 The figures below come from one ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout at commit f78e53f. That run built the partition and the
+a clean checkout at commit 08e4a6d. That run built the partition and the
 top's eighth route, made the age-limit ECO on the routed partition and the
 top's ECO stage, and gave SIGNOFF PASS under the release bars for the
 frozen partition and top and for the changed partition and the top with
@@ -24,8 +24,7 @@ SS and FF (with the age limit +17.9 ps setup at SS and +8.3 ps hold at FF
 in mission mode), and the scan flush passes. The design with the age limit
 is the eighth route with the changed partition's views, and the flat
 timing and scan flush of that design use the changed partition's netlist
-and parasitics. ``make handoff-eco`` ran on a second clean checkout at the
-same commit. Each hand-off names its sources in its MANIFEST.
+and parasitics. ``make handoff-eco`` ran after it in the same checkout. Each hand-off names its sources in its MANIFEST.
 
 Outline
 -------
@@ -150,7 +149,7 @@ sources.
      - 2.07%
 
 The drops are the sign-off command's at TT (0.7 V), on the design with the
-age limit in the clean run at commit f78e53f, with the workload's power:
+age limit in the clean run at commit 08e4a6d, with the workload's power:
 137.7 mW for the block, of which 25.9 mW for each changed partition. Both
 rails are worst in ``u_bank0``, at (77.112, 423.573) um for VDD. Every level
 keeps its share. With the frozen partition the eighth route reads 1.85% and
@@ -201,7 +200,7 @@ registers and macros 414.1 ps) and between 215.7 and 242.1 ps at FF (mean
 229.7 ps). The latest pins at SS are inside ``u_bank0``. The figures inside
 a partition are its registers' arrival less its pin's. They come from the
 flat timing of the design with the age limit (``make flat-timing-eco``) in
-the clean run at commit f78e53f.
+the clean run at commit 08e4a6d.
 
 The sign-off command times one level at a time from its own ``clk`` port.
 It puts the mean register arrival at 414.2 ps at SS, 298.4 ps at TT and
@@ -261,7 +260,7 @@ chain with an odd number of inversions returns its pattern inverted.
 The ECO puts its two new age flip-flops on chain 4b + 3, which had 1,472
 before. All 20 chains were flushed without a wrong or unknown bit on the
 routed netlists of the eighth top route and the changed partition
-(``make scan-flush-eco``, clean run at commit f78e53f).
+(``make scan-flush-eco``, clean run at commit 08e4a6d).
 
 Port budgets
 ------------

@@ -179,7 +179,7 @@ router's violations.
      - 54,821 cells, 2 changed by the ECO
    * - ``kvc_top`` eighth route with and without the age-limit ECO, clean ``make signoff`` under the release bars (:doc:`top_closure`)
      - sign-off, PASS at all four configurations
-     - f78e53f
+     - f78e53f, again at 08e4a6d
      - +19.1
      - 0
      - +9.6
@@ -191,6 +191,6 @@ Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by
 ``make bank-place`` and ``make top-place``; the routed partition of its
 second route (``kvc_bank_route.png``, ``make bank-route``) and the routed top
-of its eighth route in the clean ``make signoff`` at commit f78e53f
+of its eighth route in the clean ``make signoff`` at commit 08e4a6d
 (``kvc_top_route.png`` and the small copy ``kvc_top_small.png``,
 ``make top-route``).

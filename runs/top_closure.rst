@@ -346,3 +346,12 @@ would be repaired once, on global-route parasitics. It did not help:
 
 The flow keeps its repair after the tree. Why the repair at global route
 goes on inserting once its worst slack meets the margin was not traced.
+
+A second clean ``make signoff SIGNOFF_FLAGS=--release`` at commit 08e4a6d,
+which adds the stamp of the top's ECO stage and the records above, ran in
+1 h 40 min and gave the same four verdicts; every figure of the four
+sign-off reports and every summary line of the flat timing equal those of
+the run at f78e53f. ``make handoff-eco`` after it in the same checkout left
+the top's ECO stage alone, and its MANIFEST gives the same checksums as the
+hand-off packed at f78e53f for every file but the two GDS files, which were
+not compared further.

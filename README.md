@@ -14,7 +14,7 @@ bank partition, `kvc_bank`, on an L-shaped outline: 18 SRAM macros and about
 98,000 cells. The picture shows the routed top, with the partitions in the
 arms and the top's logic in the elbow (run: `make top-route`, the top's
 eighth route in `runs/runs.rst`, from the clean `make signoff` at commit
-f78e53f).
+08e4a6d).
 
 The specification is in `doc/` (the design in `spec.rst`, the ports,
 packets and registers in `interface.rst`, the review table in
@@ -27,19 +27,19 @@ listed in `tools/README.rst`.
 
 Release 1.0 is the commit tagged `v1.0`. Its figures come from one
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at commit
-f78e53f. The tagged commit follows it with the README, the notes in `doc/`,
-the records in `runs/`, a stamp that lets `make top-eco` skip the top's
-ECO stage when its inputs' content is unchanged (the stage's recipe is as
-it was), and a fallback in `.ci/run` that takes pytest from the
-distribution where pip may not install it. That run built both levels from
+08e4a6d, which the tagged commit follows with the README, the integration
+notes and the records in `runs/` alone. That run built both levels from
 their sources, made the age-limit ECO on the routed partition (`eco/`,
 `make bank-eco top-eco`), and gave SIGNOFF PASS under the release bars at
 all four configurations: the frozen partition `kvc_bank`, the frozen top
 `kvc_top`, the changed partition `kvc_bank_eco` and the top with it,
 `kvc_top_eco`. Flat timing across both levels meets setup and hold in
 both modes at SS and FF, and every check of the project's own passed. The
-design is signed off; the items under Open are misses of the project's own
-goals and checks that the sign-off does not make.
+same run at commit f78e53f, before the stamp that lets `make top-eco` skip
+the top's ECO stage when its inputs' content is unchanged, gave the same
+verdicts and figures. The design is signed off. The items under Open are
+targets of the project's own that are not met, and things that no check
+measures.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
@@ -60,7 +60,7 @@ goals and checks that the sign-off does not make.
 | cells | about 101,000 | 98,418 by the sign-off count (4 x 10,888 + 54,866), 98,466 with the ECO (4 x 10,900 + 54,866) | sign-off of each level |
 | SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
 | power (workload, TT) | none given | 136.75 mW (137.70 mW with the ECO, of which 25.9 mW in each changed partition) | sign-off `power` of `kvc_top` and `kvc_top_eco` |
-| sign-off | SIGNOFF PASS at every level | `kvc_bank`, `kvc_top`, `kvc_bank_eco` and `kvc_top_eco` SIGNOFF PASS under `--release` | `make signoff` at f78e53f |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank`, `kvc_top`, `kvc_bank_eco` and `kvc_top_eco` SIGNOFF PASS under `--release` | `make signoff` at 08e4a6d |
 | coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | sign-off `coverage`, also in CI |
 
 Closed in this release:
