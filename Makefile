@@ -13,6 +13,7 @@ include flow/checks/checks.mk
 include flow/checks/targets.mk
 include flow/flat/flat.mk
 include flow/eco/eco.mk
+include flow/eco/r11.mk
 
 .PHONY: help test test-function test-eco test-sim test-unit test-flow test-early test-checks signoff handoff
 
