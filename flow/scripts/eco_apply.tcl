@@ -345,6 +345,16 @@ if {$setup < 0 || $hold < 0} {
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
   }
+
+  # cells that were there before keep their place: the repair's buffers find room of their own and do
+  # not push them aside
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_names [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
   global_route -start_incremental
   # the patch's own cells may take any size; the others keep their footprint, so that only the patch's
   # cells and the repair's buffers need a place
@@ -380,6 +390,9 @@ if {$setup < 0 || $hold < 0} {
         touch [$iterm getNet]
       }
     }
+  }
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
   }
   note "repair added [dict size $added] cells and resized $resized"
   legalize [dict merge $added $new_names]

@@ -952,8 +952,11 @@ class Patch:
         for name in self.dropped:
             pins = routed.insts[name][1]
             for load, load_pin in routed.loads.get(pins.get("QN"), []):
-                if load_pin == "SI" and pins.get("SI"):
+                if load_pin == "SI" and load not in self.dropped and pins.get("SI"):
+                    # the chain closes over a run of removed flip-flops to the first one kept
                     source = routed.driver.get(pins["SI"])
+                    while source[0] in self.dropped and routed.insts[source[0]][1].get("SI"):
+                        source = routed.driver.get(routed.insts[source[0]][1]["SI"])
                     ref = ("port", source[1]) if source[0] == "<port>" else ("pin",) + source
                     self.connects.append((load, "SI", ref))
 
@@ -1078,6 +1081,26 @@ class Patch:
         return summary
 
 
+def keep_register_names(frozen, patched):
+    """A register that synthesis names after another inferred type (the part from '$_') takes its
+    frozen name, so that it is compared with its old self and not moved."""
+    def base(name):
+        return name.split("$_")[0]
+
+    missing = defaultdict(list)
+    for name in frozen.insts:
+        if frozen.boundary(name) and name not in patched.insts:
+            missing[base(name)].append(name)
+    renames = {}
+    for name in patched.insts:
+        if patched.boundary(name) and name not in frozen.insts and len(missing.get(base(name), [])) == 1:
+            renames[name] = missing[base(name)][0]
+    if not renames:
+        return patched, renames
+    insts = {renames.get(name, name): value for name, value in patched.insts.items()}
+    return Netlist(patched.path, patched.cells, (insts, dict(patched.ports), dict(patched.port_net))), renames
+
+
 def main():
     parser = argparse.ArgumentParser(description="changed cones between two synthesized netlists, as edits of the routed netlist")
     parser.add_argument("--frozen", required=True, help="synthesized netlist of the frozen RTL")
@@ -1097,6 +1120,9 @@ def main():
             missing = sorted({master for master, _ in netlist.insts.values() if master not in cells})
             if missing:
                 raise EcoError(f"{netlist.path}: no Liberty for {', '.join(missing)}")
+        patched, renames = keep_register_names(frozen, patched)
+        for name in sorted(renames):
+            print(f"register {name} compared as {renames[name]}")
         patch = Patch(frozen, patched, routed, args.seed)
         patch.compare()
         if not patch.changed and not patch.added and not patch.dropped:
