@@ -66,9 +66,9 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=random +seed=4",
-      "+test=random +seed=5",
-      "+test=age_limit"
+      "+test=random +seed=4 +seeds=2",
+      "+test=age_limit",
+      "+test=wait_limits"
     ]
   },
   "spec": "doc/spec.rst",

@@ -107,7 +107,20 @@ sources.VSS = [
   ["M9", 79.196, 440.5], ["M9", 129.2, 440.5], ["M9", 179.204, 440.5],
 ]
 
-# the change repairs the nets into the partitions' age pins on the routed top and moves nothing else
+# release 1.0 repaired the nets into the partitions' age pins on the routed top, and release 1.1 edits the
+# move generator's changed cones into it; nothing else moves
 [frozen]
 start = "build/top_flow/orfs/results/asap7/kvc_top/base/6_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+
+# the accept behind held fills while lane 0 reads one sub-bank in every cycle: the same case's time without
+# the reads, 37 cycles, and 4 cycles for each of the four fills ahead of the accept
+[[goal]]
+figure = "bench_held_fill_cycles"
+max = 53
+
+# cells added, resized and removed by both changes, as a share of the top's cells (the project's own target)
+[[goal]]
+figure = "eco_cells_pct"
+value = "100 * (cells_added + cells_resized + cells_removed) / logic_cells"
+max = 3.0
