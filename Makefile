@@ -15,17 +15,18 @@ include flow/flat/flat.mk
 include flow/eco/eco.mk
 include flow/eco/r11.mk
 
-.PHONY: help test test-function test-eco test-sim test-unit test-flow test-early test-checks signoff handoff
+.PHONY: help test test-function test-eco test-r11 test-sim test-unit test-flow test-early test-checks signoff handoff
 
 help:
 	@echo "make test        checks run in CI (function, model tests, bank flow to placement, equivalence, early sign-off, floorplan checks)"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make bank-place  kvc_bank through placement"
 	@echo "make top-place   kvc_top through placement"
-	@echo "make signoff     every level from its sources to GDS, the sign-off command and the project's own checks"
+	@echo "make signoff     every level of every release from its sources to GDS, and the sign-off of release 1.1"
+	@echo "make signoff-1.0 the same layouts, and the sign-off of the frozen design and of release 1.0"
 	@echo "make handoff     the hand-off views of both levels in build/handoff"
 
-test: test-function test-eco test-sim test-unit test-flow test-early test-checks
+test: test-function test-eco test-r11 test-sim test-unit test-flow test-early test-checks
 
 # bench, design and lock at both levels
 test-function:
@@ -36,6 +37,11 @@ test-function:
 test-eco: bank-eco-src
 	$(SIGNOFF) run signoff/kvc_bank_eco.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_eco.function
 	$(SIGNOFF) run signoff/kvc_top_eco.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_eco.function
+
+# bench, design and lock of release 1.1 (the wait limits), on its patched copy of the sources
+test-r11: r11-src
+	$(SIGNOFF) run signoff/kvc_bank_r11.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r11.function
+	$(SIGNOFF) run signoff/kvc_top_r11.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r11.function
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck
@@ -57,17 +63,37 @@ SIGNOFF_CHECKS = flat-timing scan-flush xcheck bank-routed-check top-routed-chec
 
 SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check eco-probe
 
+SIGNOFF_R11_CHECKS = flat-timing-r11 scan-flush-r11 xcheck-r11 r11-routed-check targets-check-r11 \
+  r11-bank-check r11-top-check r11-probe
+
 # after a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record, then commit
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
-# the age-limit change follows the frozen design: its partition is changed on the routed database,
-# and the top is judged again with the changed partition's views
-signoff:
+# the layouts of every release: the frozen design, release 1.0's change on its routed partition and the
+# top judged again with it, and release 1.1's change on both of release 1.0's routed databases
+.PHONY: layouts
+layouts:
 	$(MAKE) --no-print-directory bank-abstract
 	$(MAKE) --no-print-directory top-route
 	$(MAKE) --no-print-directory bank-eco-abstract
 	$(MAKE) --no-print-directory top-eco
+	$(MAKE) --no-print-directory r11-bank-abstract
+	$(MAKE) --no-print-directory r11-top
+
+# the sign-off of the current release, 1.1
+signoff: layouts
+	status=0; \
+	$(SIGNOFF) run signoff/kvc_bank_r11.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/kvc_top_r11.toml $(SIGNOFF_FLAGS) || status=1; \
+	for check in $(SIGNOFF_R11_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
+	done; \
+	exit $$status
+
+# the sign-off of the frozen design and of release 1.0, whose configurations stay as they were released
+.PHONY: signoff-1.0
+signoff-1.0: layouts
 	status=0; \
 	$(SIGNOFF) run signoff/kvc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(SIGNOFF) run signoff/kvc_top.toml $(SIGNOFF_FLAGS) || status=1; \
@@ -91,12 +117,22 @@ TOP_HANDOFF_RESULTS ?= $(TOP_RESULTS)
 TOP_HANDOFF_ABSTRACT ?= $(TOP_ABSTRACT)
 
 .PHONY: handoff-pack
+# the hand-off of the current release, 1.1: both changed levels, their databases and the change's scripts
+# and patches
 handoff:
+	$(MAKE) --no-print-directory r11-top-abstract
+	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(R11_RESULTS) BANK_HANDOFF_ABSTRACT=$(R11_ABSTRACT) \
+	  TOP_HANDOFF_RESULTS=$(R11_TOP_RESULTS) TOP_HANDOFF_ABSTRACT=$(R11_TOP_ABSTRACT) HANDOFF_R11=1
+
+# the hand-off of the frozen design
+.PHONY: handoff-frozen
+handoff-frozen:
 	$(MAKE) --no-print-directory bank-abstract
 	$(MAKE) --no-print-directory top-abstract
-	$(MAKE) --no-print-directory handoff-pack
+	$(MAKE) --no-print-directory handoff-pack HANDOFF=$(BUILD)/handoff_frozen
 
-# the hand-off of the design with the age limit: the changed partition, and the top's views with it
+# the hand-off of release 1.0, the design with the age limit: the changed partition, and the top's views
+# with it
 .PHONY: handoff-eco
 handoff-eco:
 	$(MAKE) --no-print-directory top-eco-abstract
@@ -146,6 +182,13 @@ handoff-pack:
 	  $(call handoff_put,eco/eco_top.tcl,flow/scripts/eco_top.tcl,the ECO stage on the top) && \
 	  $(call handoff_put,eco/rtl.patch,eco/rtl.patch,the change to the RTL) && \
 	  $(call handoff_put,eco/bench.patch,eco/bench.patch,the change to the bench))
+	$(if $(HANDOFF_R11),mkdir -p $(HANDOFF)/eco && \
+	  $(call handoff_put,eco/kvc_bank_r11.odb,$(R11_RESULTS)/6_final.odb,make r11-bank: release 1.1's database of the partition) && \
+	  $(call handoff_put,eco/kvc_top_r11.odb,$(R11_TOP_RESULTS)/6_final.odb,make r11-top: release 1.1's database of the top) && \
+	  $(call handoff_put,eco/eco_apply.tcl,flow/scripts/eco_apply.tcl,the ECO stage at both levels) && \
+	  $(call handoff_put,eco/eco_cones.py,flow/scripts/eco_cones.py,the cone compare of the ECO stage) && \
+	  $(call handoff_put,eco/rtl.patch,eco/rtl.patch,release 1.0's change to the RTL) && \
+	  $(call handoff_put,eco/rtl_r11.patch,eco/r1.1/rtl.patch,release 1.1's change to the RTL after release 1.0's))
 	{ printf 'packed at commit %s%s\n' $$(git rev-parse --short HEAD) "$$(git diff --quiet HEAD || echo ', with changes not committed')"; \
 	  printf 'file\tmd5\tbuilt by\tfrom\n'; \
 	  while IFS=$$'\t' read -r file how source; do \
