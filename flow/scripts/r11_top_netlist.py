@@ -99,8 +99,11 @@ def plan(graph):
         live = change.inv(change.flop(f"{INFLIGHT}live[{2 * BANKS + bank}]"))
         kept = change.flop(f"{INFLIGHT}cancelled[{BANKS + bank}]")
         armed.append(change.gate("AND2x2_ASAP7_75t_R", A=live, B=kept))
-        change.net_of(f"u_bank{bank}", "mv_refuse")
-        refuse.append(("pin", f"u_bank{bank}", "mv_refuse"))
+        # the refusal as the register of the refusal takes it, beside the move generator; its reset
+        # term changes nothing, because the chosen registers are cleared by reset too
+        refused = change.register(f"{INFLIGHT}refuse_q[{bank}]")
+        change.net_of(refused, "D")
+        refuse.append(("pin", refused, "D"))
     low = change.gate("AO22x2_ASAP7_75t_R", A1=refuse[0], A2=armed[0], B1=refuse[1], B2=armed[1])
     high = change.gate("AO22x2_ASAP7_75t_R", A1=refuse[2], A2=armed[2], B1=refuse[3], B2=armed[3])
     quiet = [change.gate("NOR2x2_ASAP7_75t_R", A=low, B=high) for _ in range(2)]
