@@ -278,14 +278,22 @@ writes and refusals.
        interface promised every beat within 8 cycles of its first attempt,
        and ``move_wait_cycles``, which restarts at a cancel, cannot show
        the loss.
-     - Both documents bound the wait from the latest first issue (6 cycles
-       at most) and give this case for chains. A re-issue is never
-       cancelled, so every aged move read is written. A bound from the
-       first issue would need the top to keep a beat's age over a cancel,
-       which the change leaves out.
-     - ECO bench case: in-place shift by one with reads on every lane in
-       every cycle; FIGURE ``move_wait_cycles`` at most 8, each beat's wait
-       from its first issue and its cancels printed, the path finishes
+     - Release 1.0 bounded the wait only from the latest first issue (6
+       cycles). Release 1.1 removes the cancels: a refused first issue is
+       re-issued at edge 4 with age 4 and read at edge 6, and its
+       successor, which issues at edge 2 or later and writes at edge 9 or
+       later, is kept. The scheduler chooses no beat for the cycle of a
+       re-issue, so no chosen beat is dropped and no successor is chosen
+       behind one.
+       Every beat is read 2 or 6 cycles after its first issue, and both
+       documents bound the wait from the first issue at 8 cycles.
+     - Release 1.1 partition bench (the main bench of the changed
+       partition): shifts in place under reads of either sub-bank in every
+       cycle, each beat's wait from its first issue printed, FIGURE
+       ``move_wait_cycles`` at most 8; top bench ``+test=wait_limits``:
+       in-place shifts by 1 to 16 slots under reads on every lane, data
+       read back; the probe beside it counts ``move_wait_cycles`` from the
+       first issue and fails on a second issue of a beat at age 0
    * - R24
      - moderate
      - Lane 0 reads beat 0 of slot 0 in every cycle. A fill of slot 4 beat
@@ -295,16 +303,19 @@ writes and refusals.
        0 reads, with or without the limit. The interface promised that a
        path finishes while every lane reads in every cycle, and a beat per
        cycle for fills into a bank that no move writes.
-     - Both documents state that reads of one sub-bank in every cycle hold
-       a fill of that sub-bank, the fills behind it and every later accept.
-       Closing the hold needs a wait limit for the head of the fill buffer,
-       ranked below an aged move read (a two-bit count in the bank, no
-       pin). With a limit of 4 cycles the head of the request buffer waits
-       up to 7 cycles instead of 5. Not part of the change.
-     - ECO bench case: lane 0 reads beat 0 of slot 0 in every cycle, a fill
-       of slot 4 beat 0, then an accept moving slot 129 to 64; no free
-       report while the reads last, the fill written and the free report
-       sent once they stop
+     - Release 1.0 stated the hold. Release 1.1 adds a wait limit for the
+       head of the fill buffer (a two-bit count in the bank, no pin): a
+       head that has waited 3 cycles holds the attention read for a cycle
+       and is written, yielding to a move write and to a move read of its
+       sub-bank. With no move write into its bank a fill head waits at most
+       4 cycles, so the fill and the accepts behind it finish while the
+       reads last. The head of the request buffer then waits up to 7
+       cycles (R27).
+     - Top bench ``+test=age_limit`` (this case, the free report while the
+       reads last) and ``+test=wait_limits`` (one and four fills ahead of
+       the accept, FIGURE ``held_fill_cycles``; fills at full rate into a
+       sub-bank that lane 0 reads in every cycle); partition bench FIGURE
+       ``fill_wait_cycles`` at most 4 with no move write
    * - R25
      - moderate
      - The interface bounded a read that contends only with moves of its
@@ -353,3 +364,145 @@ for them, and ``fill_cycles_per_beat`` is measured with nothing else running
 and does not change; the uncontended read stays at 7 cycles against the
 bound of 10; ``starved_path_cycles`` stays within 282, because each beat
 uses at most two command cycles of bank 1.
+
+Review of the wait limits
+-------------------------
+
+Release 1.1 (specification, Age limit) was reviewed on its RTL before its
+layout change, against the move path edges, the arbiter equations and R23
+to R26. Chains of compaction in place were worked cycle by cycle from the
+edge table, in a cycle model of the move generator and on the changed RTL
+in the top testbench. The waits of one bank's heads were found by an
+exhaustive search over request and fill arrivals, sub-banks, move reads
+and writes, refusals and fill heads, and each worst case was replayed on
+the changed partition in the simulator. The review was made on a first form
+of the change: an urgent fill refused a new move read of its sub-bank and
+held only the attention read of its own sub-bank, and the top's stage 1
+counted only the chosen beats that leave. The fixes below are in the
+released form. Two later changes, made for the layout change on the routed
+databases, were not reviewed again: the urgent fill holds the attention
+read of either sub-bank (specification, Age limit, Timing), and the top
+chooses no beat for the cycle of a re-issue in place of the stage 1 count,
+so that no chosen beat is dropped. Both were run through the same benches
+and the probe, and the search of the bank's arbitration was run again on
+the first.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R27
+     - moderate
+     - An urgent fill refuses a new move read of its sub-bank, and the
+       re-issue 4 cycles later takes the read port from the attention read.
+       With a head on sub-bank 0, two earlier refusals by attention grants
+       and a fill of sub-bank 0 waiting, the head waits for a re-issue, the
+       urgent fill (which refuses another first issue), move writes at 2,
+       4, 6 and 8, the re-issues at 3 and 5 and the next urgent fill at 7,
+       and is granted at 9. The pattern repeats every 10 cycles, so a
+       request with n ahead is granted within 10n + 10 cycles, and a lone
+       read beside moves and fills of its bank takes 12 cycles.
+     - The urgent fill yields to every move read of its sub-bank, new or
+       aged, so no move read is refused for a fill and refusals come only
+       from a granted attention read. To keep the grant's logic depth, the
+       fill's term holds the attention read of either sub-bank, in the
+       cycle in which the fill is written. The head waits at most 7 cycles,
+       a request with n ahead is granted within 8n + 8 cycles, and a read
+       transfers within 8n + 14 cycles, or 10 with n = 0.
+     - Search of one bank's arbitration in the reference model's tests;
+       partition bench head bound 7; top bench lone reads beside moves and
+       fills (at most 10) and streamed reads (at most 8n + 14)
+   * - R28
+     - moderate
+     - The interface counted a pending move or fill of the same beat and
+       moves of the same bank as contention, but not a fill of another beat
+       of the bank. Lane 0 reads slot 0 beat 0 in every cycle while fills of
+       sub-bank 0 of bank 0 are sent against every credit and nothing else
+       runs. Each fill head takes the port once it has waited 3 cycles, so
+       the lane gets 3 grants in 4 cycles and its data follows the request
+       by 17 cycles, above the read bound of 10 for a read without
+       contention.
+     - The interface lists a fill of the same bank that has waited 3 cycles
+       as contention, and states (KV fills) that under reads of one
+       sub-bank in every cycle the bank writes a fill of that sub-bank in
+       one cycle of 4 and serves 3 reads in 4.
+     - Top bench ``+test=wait_limits``: fills at full rate into a sub-bank
+       that lane 0 reads in every cycle, every fill written; FIGURE
+       ``att_read_cycles`` with nothing else running (7)
+   * - R29
+     - minor
+     - The plan let each move write add one cycle to the fill head's wait.
+       A move write can cost two: with a fill of sub-bank 0 urgent at 3, a
+       move read of sub-bank 0 at 3, a move write at 4 and another move read
+       of sub-bank 0 at 5, the fill is written at 6.
+     - The documents bound the fill head's wait by 4 cycles with no move
+       write into its bank and by 4 + 2w with w move writes.
+     - Partition bench: every fill head against 4 + 2w, FIGURE
+       ``fill_wait_cycles`` at most 4 with no move write
+   * - R30
+     - moderate
+     - The plan kept release 1.0's benches. The partition bench judged
+       release 1.0's arbiter and still cancelled re-issues; the top bench's
+       age-limit run expected the held fill of R24 to stay unwritten; and
+       the probe restarted ``move_wait_cycles`` at a second first issue, so
+       a returning cancel would pass it.
+     - A bench patch for the release: the partition bench takes release
+       1.1's arbiter, its bounds and no cancels as its reference; the R24
+       case expects the free report while the reads last; the probe counts
+       from the first issue and fails on a second issue at age 0.
+     - Partition bench seeds 1 and 2, top bench ``+test=age_limit`` and
+       ``+test=wait_limits``, probe
+   * - R31
+     - moderate
+     - The pipeline model applied rule 3, chose beats on the table's
+       present state and had neither the drop of a chosen beat nor stage
+       1's view ahead, so the order that release 1.1 rests on was not
+       model-checked. Without cancels and with a dropped beat counted as
+       issued, a shift by one under reads on every lane loses a row: move
+       75 to 74 is dropped for a re-issue, 76 to 75 is chosen behind it and
+       writes slot 75 beat 6 at edge 53, and 75 to 74 reads that beat at
+       edge 54.
+     - A model patch for the release: no rule 3, the re-issue never
+       refused, no beat chosen behind a dropped one, and fault variants
+       that must fail.
+     - ``make model-r11``
+   * - R32
+     - minor
+     - The specification's grant table had no urgent fill, and in the
+       first form an urgent fill refused a new move read with no attention
+       read, which the table's rule for a move read without an attention
+       read denied.
+     - The grant table gains the urgent fill. With R27's fix a move read
+       without an attention read is granted again in every case.
+     - Partition bench: every cycle against the grant equations, each row
+       of the table met
+
+Checked and found sound: once a beat command has left the top nothing
+withdraws it, because stages 1 to 4 of the in-flight pipeline only shift
+and the crossbar write skips only a refused beat; a beat leaves at most
+twice, as its first issue and its one re-issue; under reads on every lane
+every beat was read 2 or 6 cycles after its first issue, in the cycle model
+(shifts by 1 to 16 slots in windows 64 and 248, with and without fills) and
+on the changed RTL; a successor's write came at least 3 cycles after its
+predecessor's read of the same beat (edge 9 against edge 6), also for
+successors that left before a refused predecessor was read; a beat dropped
+for a re-issue stays waiting in stage 1 and keeps its successor behind it;
+the re-issue is never refused, because the attention read yields to it,
+the move write of that cycle uses the other sub-bank and the urgent fill
+yields to a move read of its sub-bank; an overlapping upward shift cannot
+be accepted (offsets 1 to 63 are refused), so every chain runs downward;
+with an urgent fill, an aged move read and an attention read on one
+sub-bank in one cycle the aged read is granted and the fill and the
+attention read wait, and in the next cycle the fill is written unless a
+move write comes; the request buffer holds at most the 12 requests that
+reserved skid entries, and the return credits do not change; a reset in
+each of 360 cycles of a shift by one under reads on every lane, followed by
+a new shift, gave correct contents; the new flops are cleared by reset or
+read only under a count that reset clears; the read with nothing else
+running stays at 7 cycles; fills without moves hold the head of the
+request buffer one cycle at most.

@@ -154,7 +154,8 @@ Without contention the data transfer follows the request transfer by at most
 pending move or fill of the same beat, an accept in decode whose destination
 window holds the slot, a move write into the same sub-bank in the cycle of
 the read, a move read of the same bank that was refused once and comes back,
-or a lane whose return path is stalled.
+a fill of the same bank that has waited 3 cycles, or a lane whose return
+path is stalled.
 
 Outcome of a read. A read returns the content that its beat has at one cycle
 between its request transfer and its data transfer. Every move and every fill
@@ -184,21 +185,19 @@ order in which the bank serves them is free within the bounds below. It
 changes when a read returns, and which of the contents that the rules above
 allow it returns, but nothing else. The bounds are:
 
-* A move reads each beat of its source within 8 cycles of the start of its
-  last attempt at that beat, whatever the reads of that bank. A read that
-  the bank refuses is sent again 4 cycles later within the same attempt and
-  is then always granted. A move starts a new attempt only when it writes
-  the source of an older move in a chain of compaction in place whose
-  attempt at the same beat was refused, repeated or put off, so in such a
-  chain a beat can be read more than 8 cycles after its first attempt (the
-  specification, Age limit, gives a case). A path finishes while every lane
-  reads in every cycle, unless its accept waits for a fill beat that such
-  reads hold (KV fills).
+* A move reads each beat of its source within 8 cycles of the first time
+  the engine sends that beat to the bank, whatever the reads of every lane.
+  A read that the bank refuses is sent again 4 cycles later and is then
+  always granted, and nothing withdraws a beat once it is sent, also in a
+  chain of compaction in place. A path finishes while every lane reads in
+  every cycle, and so does an accept that waits for fill beats under such
+  reads (KV fills).
 * A read that waits for no pending move or fill of its beat and for no
   accept in decode, on a lane whose ``att_rsp_ready`` stays high, transfers
-  its data within 4n + 12 cycles of its request, where n is the number of
-  earlier reads of its lane whose data has not transferred. With n = 0 only
-  a move write can delay it, by one cycle, so it transfers within 8 cycles.
+  its data within 8n + 14 cycles of its request, where n is the number of
+  earlier reads of its lane whose data has not transferred, and within 10
+  cycles when n is 0. Moves and fills of its bank can hold it at the head of
+  the bank's request buffer for up to 7 cycles in all.
 
 KV fills
 --------
@@ -220,12 +219,16 @@ accept's ``base_dst``, also waits until the accept has marked its
 destinations. Fills sustain one beat per cycle into one bank when no move
 writes that bank and no read of that bank uses the sub-bank of the fill beat
 (bit 0 of its beat index). A fill beat waits while a move writes its bank or
-a read uses its sub-bank, so a lane that reads one sub-bank of its bank in
-every cycle holds a fill beat of that sub-bank for as long as it reads. The
-fill beats of that bank behind it wait as well. A later beat of that bank
-that finds the bank's four fill entries taken holds every fill beat after
-it, and an accept whose last word follows the held beat waits for it
-(Accept). A fill beat that transfers in the same cycle as an accept's last
+a read uses its sub-bank, but once it has waited 3 cycles at the head of its
+bank's fill queue it holds the attention reads of that bank for a cycle and
+is written. So while no move writes its bank a fill beat at the head waits
+at most 4 cycles, and a lane that reads one sub-bank of its bank in every
+cycle leaves the fill beats of that sub-bank one cycle in 4 and has 3 of its
+reads served in 4 cycles. A move write into the bank during the wait adds
+at most 2 cycles, and only the moves of accepts before the fill write it. A
+later beat of a bank that finds the bank's four fill entries taken waits
+for one of them, and an accept whose last word follows a waiting fill beat
+waits for it (Accept). A fill beat that transfers in the same cycle as an accept's last
 word counts as arriving before the accept, so the accept's moves see it.
 
 Packets in

@@ -274,8 +274,9 @@ Ordering rules. For an entry Y and every older unretired entry X:
    X has issued beat ``k``. Issue in the same cycle is not used, because it
    would make the eligibility of one bank pair depend on the matching of
    another in the same cycle.
-3. If X's beat ``k`` is refused or cancelled, Y's beat ``k`` in flight is
-   cancelled when Y's destination is X's source. Rule 2 keeps Y's beat at
+3. In the frozen design and in release 1.0 only (release 1.1 has no
+   cancel, see Age limit): if X's beat ``k`` is refused or cancelled, Y's
+   beat ``k`` in flight is cancelled when Y's destination is X's source. Rule 2 keeps Y's beat at
    least two cycles behind X's, so when X's refusal arrives only that direct
    successor can hold beat ``k`` in flight. A cancel is an event of its own,
    registered, which cancels the next successor one cycle later, so the
@@ -297,7 +298,8 @@ The scheduler is pipelined over the two cycles before a command leaves,
 which the parity rule allows, because a decision for cycle ``c`` depends only
 on the decisions for cycles of the same parity. In cycle ``c-3`` it finds the
 eligible entries (rules 1 and 2, the lowest waiting beat of the parity, the
-entries chosen in cycle ``c-4`` counted as issued), in cycle ``c-2`` it
+entries chosen in cycle ``c-4`` counted as issued; in release 1.1 no chosen
+entry is dropped, so the count is exact), in cycle ``c-2`` it
 chooses the matching and the oldest entry of each chosen pair, and in cycle
 ``c-1`` it inserts the re-issues. "Beats left" is each bank pair's count of
 unwritten beats in four classes (1 to 8, 9 to 16, 17 to 24, more), summed
@@ -318,8 +320,9 @@ beats and on the same parity; a new beat that meets it on a bank is dropped
 and stays waiting. The beat command carries the beat's age, the cycles since
 its first issue, saturating at 15. A refused beat counts as issued for rule
 2. A beat whose choice rested on a view that a cancel or drop has since made
-stale is cancelled before it leaves, so every live successor stays at least
-two cycles behind its predecessor's latest issue. An end-of-path entry
+stale is cancelled, so every live successor stays at least two cycles behind
+its predecessor's latest issue. In release 1.1 no beat is dropped and nothing
+is cancelled, so these cancels never fire (Age limit). An end-of-path entry
 retires when it is the oldest entry.
 
 Move path edges, counted from the edge at which a beat command leaves the
@@ -387,12 +390,13 @@ different sub-banks:
 * the attention request at the head of the request buffer is granted the
   read unless the move write uses its sub-bank, in which case it waits a
   cycle (the next move write has the other parity), or an aged move read
-  takes the port (see Age limit below);
+  or an urgent fill takes the port (see Age limit below);
 * a move read is granted when no attention read is granted, and is otherwise
   refused (it is also refused if a move write uses its sub-bank, which the
   parity rule never allows and an assertion checks);
 * the fill buffer's head is written in a cycle with no move write and no read
-  of its sub-bank.
+  of its sub-bank; in release 1.1 a head that has waited 3 cycles holds the
+  attention read for a cycle (see Age limit below).
 
 The request buffer holds ``SKID_DEPTH`` requests, so it never overflows. The
 skid buffer holds ``SKID_DEPTH`` beats and sends to the lane's return slice
@@ -414,21 +418,21 @@ Age limit
 
 Without a limit a move read loses the port to every attention read that it
 meets, so a lane that reads its bank in every cycle holds that bank's moves
-for as long as it reads. The age limit bounds the wait of every move beat,
-from its latest first issue (age 0) to the grant of its read, at 8 cycles
-while attention reads arrive on every lane in every cycle. It covers move
-reads only. Under such reads the cancels in a chain of compaction in place
-still cost time, and a fill and the accepts after it can still be held, as
-the paragraphs on ordering and fills below state.
+for as long as it reads. Release 1.0 added the age limit below to the bank
+arbiter. Release 1.1 keeps it, removes the cancels from the top so that the
+limit holds from a beat's first issue, and adds a wait limit for the head
+of the fill buffer. This section describes release 1.1, and its last part
+gives what release 1.0 did otherwise.
+
+The promise is that every move beat is read at most 8 cycles after its
+first issue (the first time the top sends it), whatever the attention reads
+on every lane. The design reads it 2 or 6 cycles after its first issue.
 
 Age. The age is the command's ``mv_age``, the number of cycles since the
-beat's first issue. The top sends 0 with a first issue and adds 4 at each
-re-issue, saturating at 15. The bank samples the age with the rest of the
+beat's first issue. The top sends 0 with a first issue and 4 with the
+re-issue of a refused beat. The bank samples the age with the rest of the
 command in its command register at edge 1, and the arbiter compares this
-registered value in the cycle that ends at edge 2. A beat that is cancelled
-before its read goes back to waiting in the move table. When it is chosen
-again it leaves as a first issue with age 0, because the move table keeps
-no age, and its wait is counted again from that issue.
+registered value in the cycle that ends at edge 2.
 
 .. list-table:: A beat refused at its first issue, edges counted from that issue
    :header-rows: 1
@@ -459,123 +463,218 @@ no age, and its wait is counted again from that issue.
      - 4
 
 Threshold. A refusal is known in the top at edge 3 and the re-issue leaves
-at edge 4, so every refusal adds 4 cycles, and a beat read at its n-th
-re-issue waits 2 + 4n cycles from its first issue. Only a read at the first
-issue or at the first re-issue falls within 8 cycles (at edges 2 and 6), so
-the first re-issue must not be refused. A move read is therefore aged when
-its command is valid and its registered age is 4 or more, and an aged move
-read takes the port ahead of the attention read. A threshold of 8 would
-allow a second refusal and a wait of 10 cycles. An aged move read is never
-refused, because the attention read yields to it and a move write never
-uses its sub-bank. The worst wait is 6 cycles, and the ages 8, 12 and 15 no
-longer occur.
+at edge 4, so every refusal adds 4 cycles. A read at the first issue or at
+the re-issue falls within 8 cycles (at edges 2 and 6), so the re-issue must
+not be refused. A move read is therefore aged when its command is valid and
+its registered age is 4 or more, and an aged move read takes the port ahead
+of the attention read and of a fill. A move write never uses its sub-bank,
+so an aged move read is never refused. The compare is the OR of bits 3 and 2
+of the registered age. Bits 1 and 0 stay unread, and the age flops need no
+reset, because the compare acts only together with the registered command
+valid, which reset clears.
 
-The compare is the OR of bits 3 and 2 of the registered age, which enters
-the attention read's grant as one more term. The term comes from flops
-through one gate, so it reaches the grant early and adds only an input to
-the last gate of the path from the request buffer to the SRAM address. The
-move read's grant, the read address and the fill rule follow from the
-attention grant and do not change.
-Bits 1 and 0 of the age stay unread. Synthesis removed the age register
-while the age was unread, so the change restores the flops of bits 3 and 2.
-They need no reset, because the compare acts only together with the
-registered command valid, which reset clears. No pin and no other state is
-added. The change touches about five cells of a bank, well within the limit
-of 326 changed and added cells (3% of the routed partition's 10,888).
+Successors are kept. In the frozen design and in release 1.0 the top
+cancelled a move whose destination is the source of a refused move (rule 3
+of the move table), and a cancelled beat went back to waiting and left
+again with age 0. In release 1.1 a refusal cancels nothing. A successor
+issues beat ``k`` at edge 2 of its predecessor's first issue or later (rule
+2) and writes 7 cycles after its own issue, so at edge 9 or later. The
+predecessor reads beat ``k`` at edge 2 or, refused, at edge 6, always before
+that write. Rule 3 is gone: the cancel of the successor two cycles behind a
+refused beat is removed, and the cancel of a successor four cycles behind
+one looks at an earlier cancel only.
 
-Waiting reads. An attention read that yields to an aged move read stays at
-the head of the request buffer and is arbitrated again in the next cycle. An
-aged move read comes only four cycles after the bank granted an attention
-read, so once the head has waited four cycles only a move write can hold it,
-and a move write uses the head's sub-bank in every other cycle at most. The
-head therefore waits at most 5 cycles (4 for aged move reads and 1 for a
-move write), where it waited at most 1 without the limit. A request that
-finds n requests ahead of it in the buffer is granted within 4n + 6 cycles
-of its arrival, so a lane that reads in every cycle still gets at least one
-grant in four cycles on average. Every request in the buffer reserved its
-skid entry when it left the hazard stage, so the buffer of ``SKID_DEPTH``
-requests cannot overflow however long they wait. The entry stays reserved
-while the request waits, and its credit returns when the beat leaves the
-skid buffer, as before. Once the lane's credits run out, the hazard stage
-holds its next request. The read bound that results is given in the
-interface specification (Attention reads).
+Drops. In the frozen design and in release 1.0 a new beat that met a
+re-issue on a bank was dropped before it left and stayed waiting. The
+scheduler's stage 1 counts every entry chosen in the cycle before as issued,
+so a successor could be chosen behind a beat that was then dropped, and it
+was cancelled after it had left. In release 1.1 the scheduler chooses no
+beat for a cycle in which a re-issue leaves: a live, uncancelled command at
+stage 2 that its bank refuses (the refusal pins as they arrive, a cycle
+before the registered refusal) clears the chosen entries as they are
+registered. No chosen beat is then dropped, stage 1's count is exact, and
+none of the cancels for a stale view fires. The top keeps those cancels and
+its drop, which an assertion checks never to act, because the change is
+made on the routed top and leaves its logic in place. So a beat command
+that has left the top is never withdrawn, and a beat leaves at most twice,
+as its first issue and as its one re-issue. Refusals come a few times in a
+path's beats, so losing the new beats of those cycles costs little; the
+shifts in place under reads on every lane finish within twice their time
+alone, and ``starved_path_cycles`` keeps its value.
 
-Requests that meet. In a cycle of parity p a move read uses sub-bank p and a
-move write uses the other sub-bank, because L is odd. A new move read is one
-of age 0. The first two rows below are the change, and the others are as
-before. A fill that is not written waits in the fill buffer, and without an
-attention read a move read of either age is granted as before.
+Fill wait limit. A fill beat needs a cycle with no move write into its bank
+and no read of its sub-bank. A two-bit count ``fill_wait`` in the bank holds
+the cycles that the head of the fill buffer has waited. It is cleared when
+the head is written or when there is no head, and saturates at 3. A head
+that has waited 3 cycles is urgent. An urgent head holds the attention read,
+of either sub-bank, for a cycle and is written in it, unless a move write
+takes the write port or a move read of its sub-bank, new or aged, takes the
+read port. A move read of the other sub-bank is granted beside the fill. No
+move read is refused for a fill, so refusals still come only from a granted
+attention read. The rule that an urgent fill yields to every move read of
+its sub-bank matters: an urgent fill that refused a new move read brought
+it back aged 4 cycles later, ahead of the waiting attention read, and the
+head of the request buffer then waited up to 9 cycles (design review, R27).
+
+Grants. In a cycle of parity p a move read uses sub-bank p and a move write
+uses the other sub-bank, because L is odd. A new move read is one of age 0,
+and an urgent fill is one that meets neither a move write nor a move read of
+its sub-bank. The bank decides:
 
 .. list-table:: Grants in one bank in a cycle of parity p, with an attention read at the head of the request buffer
    :header-rows: 1
 
    * - move read
      - move write
+     - fill head
      - attention read
      - read granted
      - write granted
      - not granted
    * - aged
      - none
+     - any
      - either sub-bank
      - move read
      - fill, if on the other sub-bank
      - attention read waits
    * - aged
      - present
+     - any
      - either sub-bank
      - move read
      - move write
+     - attention read and fill wait
+   * - new or none
+     - none
+     - urgent
+     - either sub-bank
+     - move read of the other sub-bank, if any
+     - fill
      - attention read waits
    * - new
      - none
+     - not urgent, or none
      - sub-bank p
      - attention read
      - fill, if on the other sub-bank
      - move read refused
    * - new
      - present
+     - any
      - sub-bank p
      - attention read
      - move write
-     - move read refused
+     - move read refused, fill waits
    * - new
      - present
+     - any
      - other sub-bank
      - move read
      - move write
-     - attention read waits
+     - attention read and fill wait
    * - new
      - none
+     - not urgent, or none
      - other sub-bank
      - attention read
      - fill, if on sub-bank p
      - move read refused
 
+With no attention read a move read of either age is granted, and a fill is
+written in a cycle with no move write and no read of its sub-bank.
+
+Bounds. The waits in one bank were found by an exhaustive search of its
+arbitration over request and fill arrivals, sub-banks, move reads and
+writes, refusals and fill heads, where a move read comes at most once in a
+cycle on that cycle's parity, a move write on the other sub-bank, and an
+aged read exactly 4 cycles after a refused first issue. They are:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 16 16 18
+
+   * - wait
+     - frozen
+     - release 1.0
+     - release 1.1
+   * - a move beat, from its first issue to its read, under reads on every
+       lane
+     - not bounded
+     - not bounded (28 seen)
+     - 6
+   * - the head of the request buffer
+     - 1
+     - 5
+     - 7
+   * - a request with n requests ahead of it, from its arrival to its
+       grant
+     - n + 2
+     - 4n + 6
+     - 8n + 8
+   * - the head of the fill buffer, with no move write into its bank
+     - not bounded
+     - not bounded
+     - 4
+   * - the head of the fill buffer, with w move writes during its wait
+     - not bounded
+     - not bounded
+     - 4 + 2w
+
+The head of the request buffer waits 7 cycles at most, because an aged move
+read comes only 4 cycles after the bank granted an attention read, a move
+write uses the head's sub-bank in every other cycle at most, and an urgent
+fill takes one cycle and then needs 3 more cycles of waiting before the
+next fill head is urgent. A lane that reads in every cycle still gets a
+grant in every 8 cycles at least. Every request in the buffer reserved its
+skid entry when it left the hazard stage, so neither the request buffer nor
+the skid buffer can overflow however long the requests wait, and the return
+credits do not change. Once the lane's credits run out, the hazard stage
+holds its next request. The read bounds that follow (10 cycles for a read
+with no earlier read of its lane outstanding, 8n + 14 with n outstanding)
+are given in the interface specification (Attention reads). A read with
+nothing else running is not delayed by any limit, so the uncontended read
+stays at 7 cycles against the specification's read bound of 10.
+
+A fill head with no move write into its bank is urgent in its fourth cycle
+and written in it, or in the next cycle, which has the other parity and so
+no move read of its sub-bank. It therefore waits 4 cycles at most. A move
+write can cost it two cycles, because a move read of its sub-bank may take
+the cycle after. Only the moves of accepts ranked before the fill write its
+bank, because the remap ranks an accept only after every older fill beat is
+written. While a lane reads one sub-bank in every cycle and fills of that
+sub-bank arrive at full rate, the bank writes a fill in one cycle of 4 and
+returns 3 reads in 4.
+
+Timing. The aged compare and the fill terms come from flops: the registered
+age and command valid, the count, a register of the fill head's sub-bank
+(``fill_sub_bank_q``; a head that has waited is the head of the cycle
+before, so this register holds its sub-bank whenever the head is urgent)
+and a copy of the move write's valid (``move_write_copy``), apart from the
+one that drives the write port's 256 data bits. They are settled before the
+attention read's sub-bank, which comes from the request buffer's select,
+and they enter the attention grant as one term, ``move_read_aged |
+fill_first``, where release 1.0's aged term entered. The grant's logic from
+the request buffer to the SRAM address does not grow, and the move read's
+grant and the fill's rule keep release 1.0's form.
+
 Reset. A reset discards every beat command in flight, re-issues included,
 and empties the move table, so no age survives it and every beat after the
-release starts with age 0 at its first issue. The partition leaves reset
-with its command valid cleared, so the age flops, which reset leaves as they
-are, cannot make a move read aged. The SRAM content after a reset during a
-transfer is as the interface specification (Reset) states.
+release starts with age 0 at its first issue. The count and the move write
+copy are cleared by reset. The register of the fill head's sub-bank needs no
+reset, because it is read only under an urgent count. The SRAM content after
+a reset during a transfer is as the interface specification (Reset) states.
 
-Ordering. Rules 1 to 3 and the cancel chain do not change. A refusal still
-reaches the top at edge 3 and its re-issue still leaves at edge 4, but the
-re-issue is now always read, so refusals come only from first issues. A
-re-issue is never cancelled. A first issue is cancelled by its edge 2
-whenever its predecessor's latest choice of the beat was refused, cancelled
-or dropped, and only a first issue that was not cancelled is re-issued, so
-a re-issue always follows a predecessor issue that was read and kept. Every
-aged move read is therefore written.
+Release 1.0. Release 1.0 had the aged compare, but no fill wait limit and
+no change in the top. The top cancelled the successor of a refused beat, so
+in a chain of compaction in place each link lost its first issue and left
+again with age 0, and the wait was bounded only from a beat's latest first
+issue (6 cycles). The table below follows one beat of an in-place shift by
+one under reads on every lane in release 1.0, with edges counted from the
+first issue of the oldest move. In release 1.1 the same beats are read at
+edges 6, 8 and 10, 6 cycles after each first issue.
 
-The top still cancels a successor whose predecessor is refused, although
-the predecessor's re-issue now reads at edge 6 and the successor's write
-cannot come before edge 9. Each cancel costs the successor a new first
-issue, which reads its bank again. The table below follows one beat of an
-in-place shift by one under reads on every lane, with edges counted from
-the first issue of the oldest move.
-
-.. list-table:: One beat of moves 65 to 64, 66 to 65 and 67 to 66 under reads on every lane
+.. list-table:: One beat of moves 65 to 64, 66 to 65 and 67 to 66 under reads on every lane, release 1.0
    :header-rows: 1
 
    * - move
@@ -595,35 +694,24 @@ the first issue of the oldest move.
      - 22
      - 18
 
-Each link of the chain reads its beat 8 cycles after its predecessor, and
-its wait from its latest first issue stays at 6 cycles. The chain keeps
-moving, where without the limit a predecessor refused at every re-issue held
-the whole chain. A bound from the first issue would need the top to keep a
-beat's age over a cancel, which this change does not make.
+Release 1.0's fill was written only in a cycle with no move write and no
+read of its sub-bank, so a lane that read one sub-bank of its bank in every
+cycle held a fill beat of that sub-bank, the fills behind it and, because
+the remap waits for older fills, every later accept, for as long as it
+read.
 
-Fills. A fill beat is written only in a cycle with no move write into its
-bank and no read of its sub-bank, and the limit does not change that. A
-lane that reads one sub-bank of its bank in every cycle therefore holds a
-fill beat of that sub-bank, and the fills behind it in the bank's fill
-buffer, for as long as it reads, with or without the limit. The remap
-ranks an accept only after every older fill beat is written (Accept and
-move flow), so such reads also hold every later accept and its path. Reads
-that alternate sub-banks, as the reads of a whole slot do, leave the fill
-every other cycle. Closing the hold would need a wait limit for the head of
-the fill buffer as well, which this change does not make.
-
-Top. The top needs no change. It already sends the age with every command
-and re-issues a refused beat at edge 4 with its age advanced by 4. The limit
-only removes the refusal of re-issues, which the top handles like any other
-refusal, so its cancel and re-issue logic stays as it is. The pins and their
-timing, the hazard stage and the skid credits are unchanged.
-
-Verification. The figures below must meet their bounds. The top testbench
-prints ``starved_path_cycles`` and ``att_read_cycles`` from the ports.
-``move_wait_cycles`` needs the beat command at the partitions' pins, which
-the top testbench does not read, so the partition's own testbench
-(``kvc_bank_tb``, which plays the top's side of the command) and a probe of
-the four partitions' command pins beside the top testbench print it.
+Verification. The figures below must meet their bounds. The bound from the
+first issue is a property of the partition's pins: the top sends the beat
+commands and the partition answers with refusals. The partition's own
+testbench (``kvc_bank_tb``) plays the top's side of those pins, with the
+release 1.1 rules (a refused first issue re-issued at edge 4 with age 4, no
+cancel), and sees every issue, refusal and read, where the top testbench
+sees only the engine's ports. It is therefore the main bench of the changed
+partition's sign-off configuration, so that ``move_wait_cycles`` and
+``fill_wait_cycles`` are judged at sign-off, and it checks every
+arbitration cycle against the grant table above. The top testbench is the
+main bench of the top's configuration, and a probe of the four partitions'
+command pins beside it measures ``move_wait_cycles`` with the real top.
 
 .. list-table::
    :header-rows: 1
@@ -632,18 +720,31 @@ the four partitions' command pins beside the top testbench print it.
    * - figure
      - measured on
      - bound
-     - without the limit
+     - release 1.0
+   * - ``move_wait_cycles``
+     - every move beat, cycles from the edge at which its first issue
+       leaves the top to the edge at which the macro samples its read;
+       partition bench and probe (in-place shifts by 1 to 16 slots under
+       reads on every lane)
+     - 8
+     - 28 (probe)
+   * - ``fill_wait_cycles``
+     - every fill beat in the partition bench, cycles that it waited at
+       the head of the fill buffer before the cycle of its write, in runs
+       with no move write into the bank during its wait
+     - 4
+     - not bounded
+   * - ``held_fill_cycles``
+     - top bench, lane 0 reads beat 0 of slot 0 in every cycle, fills of
+       slot 4 ahead of an accept that moves slot 129 to 64; cycles from the
+       accept's last word to its free report
+     - see below
+     - not bounded
    * - ``starved_path_cycles``
      - lane 1 reads bank 1 in every cycle while a 16-slot path moves out of
        bank 1, cycles from the accept to the free report
      - 282
-     - 2,143
-   * - ``move_wait_cycles``
-     - every move beat of the run, cycles from the edge at which its last
-       first issue (age 0) leaves the top to the edge at which the macro
-       samples its read
-     - 8
-     - not bounded
+     - 281
    * - ``att_read_cycles``
      - reads with nothing else running
      - 10
@@ -652,17 +753,18 @@ the four partitions' command pins beside the top testbench print it.
 Each of the path's 128 beats uses at most two command cycles of bank 1, a
 refused first issue and its re-issue, where one suffices without reads. A
 16-slot path out of bank 0 into every bank, under the same reads of bank 1,
-takes 154 cycles in the testbench with no move read refused, so the bound is
-154 + 128 = 282. A cancel ends the count of ``move_wait_cycles``, and the
-beat's next issue starts a new one. The figure is 2 + 4n for a read at the
-n-th re-issue, so it is 6 in any run that refuses a first issue. In the
-in-place shift by one under reads on every lane the probe also prints each
-beat's wait from its first issue and its number of cancels, which have no
-bound, and the path must finish. In the
-bank, an aged move read is never refused and the head of the request buffer
-never waits more than 5 cycles, and both can be checked there. The reference
-model is untimed and applies each accept's moves at its last word, so the
-age limit changes none of its outputs.
+takes 154 cycles in the testbench with no move read refused, so the bound
+of ``starved_path_cycles`` is 154 + 128 = 282. The bound of
+``held_fill_cycles`` is the same case's time without the reads plus 4
+cycles for each fill of that bank ahead of the accept (the fill head's
+bound), because no older accept writes bank 0 while the fills wait. In the
+bank, an aged move read is never refused, the head of the request buffer
+never waits more than 7 cycles, and a fill head never more than 4 cycles
+with no move write, or 4 + 2w with w, and the partition bench checks all
+three. The reference model is untimed and applies each accept's moves at
+its last word, so the limits change none of its outputs. It also holds a
+cycle model of one bank's arbitration for each release, from which its
+tests derive the bounds above.
 
 Latency
 -------
