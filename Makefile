@@ -64,7 +64,7 @@ SIGNOFF_CHECKS = flat-timing scan-flush xcheck bank-routed-check top-routed-chec
 SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check eco-probe
 
 SIGNOFF_R11_CHECKS = flat-timing-r11 scan-flush-r11 xcheck-r11 r11-routed-check targets-check-r11 \
-  r11-bank-check r11-top-check r11-probe
+  r11-bank-check r11-top-check r11-probe r11-bank-power
 
 # after a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record, then commit
 # runs/signoff.csv

@@ -32,6 +32,21 @@ kvc_bank_eco,setup_slack_ns,0.028367
 kvc_bank_eco,synth_cells,10905
 kvc_bank_eco,timed_endpoints,31788
 kvc_bank_eco,wire_length_um,202922
+kvc_bank_r11,bench_fill_wait_cycles,4
+kvc_bank_r11,bench_move_wait_cycles,6
+kvc_bank_r11,cell_area_um2,3245.96
+kvc_bank_r11,core_area_um2,16422.9
+kvc_bank_r11,die_area_um2,17322.4
+kvc_bank_r11,eco_cells_pct,1.77721
+kvc_bank_r11,excepted_endpoints,0
+kvc_bank_r11,exceptions,1
+kvc_bank_r11,hold_slack_ns,0.009022
+kvc_bank_r11,period_ns,1
+kvc_bank_r11,power_mw,28.8755
+kvc_bank_r11,setup_slack_ns,0.019241
+kvc_bank_r11,synth_cells,10921
+kvc_bank_r11,timed_endpoints,31808
+kvc_bank_r11,wire_length_um,203540
 kvc_top,bench_att_read_cycles,7
 kvc_top,bench_fill_cycles_per_beat,1
 kvc_top,bench_path16_cycles,32
@@ -66,3 +81,22 @@ kvc_top_eco,setup_slack_ns,0.019063
 kvc_top_eco,synth_cells,55120
 kvc_top_eco,timed_endpoints,58326
 kvc_top_eco,wire_length_um,1.40219e+06
+kvc_top_r11,bench_att_read_cycles,7
+kvc_top_r11,bench_fill_cycles_per_beat,1
+kvc_top_r11,bench_held_fill_cycles,46
+kvc_top_r11,bench_path16_cycles,32
+kvc_top_r11,bench_starved_path_cycles,281
+kvc_top_r11,cell_area_um2,10614.4
+kvc_top_r11,core_area_um2,172633
+kvc_top_r11,die_area_um2,172633
+kvc_top_r11,eco_cells_pct,0.0855977
+kvc_top_r11,excepted_endpoints,48
+kvc_top_r11,exceptions,8
+kvc_top_r11,hold_slack_ns,0.009575
+kvc_top_r11,max_delays_ns,11
+kvc_top_r11,period_ns,1
+kvc_top_r11,power_mw,137.876
+kvc_top_r11,setup_slack_ns,0.011518
+kvc_top_r11,synth_cells,55162
+kvc_top_r11,timed_endpoints,58326
+kvc_top_r11,wire_length_um,1.40285e+06

@@ -200,3 +200,32 @@ targets-check-r11:
 	cd $(ECO_ROOT) && $(PYTHON) flow/checks/targets_check.py --timing $(R11_CHECKS_BUILD)/hazard_timing.txt \
 	  --bank-report build/signoff/kvc_bank_r11/report.json --top-report build/signoff/kvc_top_r11/report.json \
 	  $$(for log in build/signoff/kvc_top_r11/bench/*.log; do echo --bench-log $$log; done)
+
+# the models of release 1.1, on a copy of the models with release 1.0's patch and then this release's
+# (outside CI, like make model)
+R11_MODEL = $(R11_BUILD)/model
+
+.PHONY: model-r11
+model-r11:
+	rm -rf $(R11_MODEL)
+	mkdir -p $(R11_MODEL)
+	cp -r $(ECO_ROOT)/model $(R11_MODEL)
+	for patch in $(ECO_ROOT)/eco/model/pipeline.patch $(ECO_ROOT)/eco/r1.1/model/pipeline.patch; do \
+	  patch -d $(R11_MODEL) -p1 --batch --forward --fuzz=0 --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	$(MAKE) --no-print-directory -C $(R11_MODEL) -f model/model.mk model model-faults
+
+# the picture of release 1.1's routed top
+.PHONY: r11-top-image
+r11-top-image:
+	cd $(ECO_ROOT) && QT_QPA_PLATFORM=offscreen TOP_DEF=$(R11_TOP_RESULTS)/6_final.def \
+	  TOP_BANK_LEF=$(R11_ABSTRACT)/kvc_bank.lef TOP_IMAGE=$(R11_BUILD)/top_final.png \
+	  openroad -exit -no_init flow/scripts/top_image.tcl > $(R11_TOP_LOGS)/image_final.log 2>&1
+
+# the partition's power under the top bench's workload, which the top's supply analysis takes for each
+# partition, measured again and compared with the value in the top's configuration
+.PHONY: r11-bank-power
+r11-bank-power: r11-src
+	cd $(ECO_ROOT) && $(SIGNOFF) run signoff/kvc_bank_r11_workload.toml --only power --out build/signoff/kvc_bank_r11_workload
+	cd $(ECO_ROOT) && $(PYTHON) flow/checks/partition_power.py --report build/signoff/kvc_bank_r11_workload/report.json \
+	  --config signoff/kvc_top_r11.toml
