@@ -1,6 +1,7 @@
 import argparse
+import math
 import sys
-from collections import deque
+from collections import deque, namedtuple
 
 # sizes
 SLOTS = 256
@@ -619,6 +620,185 @@ class Model:
     def _slot_read(self, slot):
         care = FREE_ENTRY_CARE if self.is_free(slot) else WORD_MASK
         return [Report(encode_slot_report(slot, self.entry(slot)), care=[WORD_MASK, care])]
+
+
+# bank arbitration
+
+# a move read is aged from age 4; in release 1.1 the fill head is urgent once it
+# has waited FILL_LIMIT cycles
+AGE_AGED = 4
+AGE_MAX = 15
+FILL_LIMIT = 3
+REISSUE_CYCLES = 4
+READ_EDGE = 2
+WAIT_CAP = 48
+
+Grants = namedtuple("Grants", ["att", "move_read", "fill"])
+
+
+class BankArbiter:
+    """Grants of one bank in one cycle of release 1.0 or 1.1.
+
+    Sub-banks are 0 and 1. The move read's age is the registered age of its
+    command, and fill_wait is the count of cycles that the fill head has
+    waited (release 1.1 only).
+    """
+
+    def __init__(self, release="1.1"):
+        if release not in ("1.0", "1.1"):
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+
+    def aged(self, move_read_valid, move_read_age):
+        return move_read_valid and move_read_age >= AGE_AGED
+
+    def fill_first(self, fill_valid, fill_sub_bank, fill_wait, move_read_valid, move_read_sub_bank,
+                   move_write_valid):
+        if self.release == "1.0":
+            return False
+        return (fill_valid and fill_wait >= FILL_LIMIT and not move_write_valid
+                and not (move_read_valid and move_read_sub_bank == fill_sub_bank))
+
+    def grants(self, att_valid=False, att_sub_bank=0, move_read_valid=False, move_read_sub_bank=0,
+               move_read_age=0, move_write_valid=False, move_write_sub_bank=0, fill_valid=False,
+               fill_sub_bank=0, fill_wait=0):
+        aged = self.aged(move_read_valid, move_read_age)
+        first = self.fill_first(fill_valid, fill_sub_bank, fill_wait, move_read_valid,
+                                move_read_sub_bank, move_write_valid)
+        att = (att_valid and not aged and not first
+               and not (move_write_valid and move_write_sub_bank == att_sub_bank))
+        move_read = (move_read_valid and not att
+                     and not (move_write_valid and move_write_sub_bank == move_read_sub_bank))
+        read_sub_bank = att_sub_bank if att else move_read_sub_bank
+        fill = (fill_valid and not move_write_valid
+                and not ((att or move_read) and read_sub_bank == fill_sub_bank))
+        return Grants(att, move_read, fill)
+
+    def next_fill_wait(self, fill_valid, fill_grant, fill_wait):
+        if not fill_valid or fill_grant:
+            return 0
+        return min(fill_wait + 1, FILL_LIMIT)
+
+
+# bounds of one bank by exhaustive search over its inputs. In a cycle of
+# parity p a move read uses sub-bank p and a move write the other one. A
+# refused move read comes back REISSUE_CYCLES later with its age advanced, and
+# no new move read meets it. Attention heads, fill heads, new move reads and
+# move writes are free. A count that reaches WAIT_CAP is taken as unbounded.
+
+_Bank = namedtuple("_Bank", ["parity", "refused", "att", "fill", "fill_wait", "count", "ahead"])
+_Inputs = namedtuple("_Inputs", ["att", "read", "write", "fill"])
+
+
+def _bank_cycles(arbiter, state, move_writes=True, marks=(False,), head_present=False):
+    """Yield (next state, grants, inputs) for every input of one cycle.
+
+    A move read is (age, marked), and a marked read keeps its mark when it
+    comes back.
+    """
+    parity = state.parity
+    heads = [state.att] if state.att is not None else [0, 1] if head_present else [None, 0, 1]
+    fills = [state.fill] if state.fill is not None else [None, 0, 1]
+    back = state.refused[-1]
+    if back is not None:
+        reads = [(min(back[0] + REISSUE_CYCLES, AGE_MAX), back[1])]
+    else:
+        reads = [None] + [(0, mark) for mark in marks]
+    writes = [False, True] if move_writes else [False]
+    for att in heads:
+        for fill in fills:
+            fill_wait = state.fill_wait if fill is not None else 0
+            for read in reads:
+                for write in writes:
+                    grants = arbiter.grants(
+                        att_valid=att is not None, att_sub_bank=att or 0,
+                        move_read_valid=read is not None, move_read_sub_bank=parity,
+                        move_read_age=read[0] if read else 0,
+                        move_write_valid=write, move_write_sub_bank=1 - parity,
+                        fill_valid=fill is not None, fill_sub_bank=fill or 0, fill_wait=fill_wait)
+                    refused = read if read is not None and not grants.move_read else None
+                    following = state._replace(
+                        parity=1 - parity,
+                        refused=(refused,) + state.refused[:-1],
+                        att=None if grants.att else att,
+                        fill=None if grants.fill else fill,
+                        fill_wait=arbiter.next_fill_wait(fill is not None, grants.fill, fill_wait))
+                    yield following, grants, _Inputs(att, read, write, fill)
+
+
+def _search(step, ahead=0):
+    """Largest count over the reachable states, math.inf once it reaches WAIT_CAP."""
+    start = [_Bank(parity, (None,) * REISSUE_CYCLES, None, None, 0, 0, ahead) for parity in (0, 1)]
+    seen = set(start)
+    work = list(start)
+    worst = 0
+    while work:
+        for following in step(work.pop()):
+            if following.count >= WAIT_CAP:
+                return math.inf
+            worst = max(worst, following.count)
+            if following not in seen:
+                seen.add(following)
+                work.append(following)
+    return worst
+
+
+def head_wait(arbiter):
+    """Worst count of cycles that the head of the request buffer waits."""
+    def step(state):
+        for following, grants, inputs in _bank_cycles(arbiter, state):
+            waited = inputs.att is not None and not grants.att
+            yield following._replace(count=state.count + 1 if waited else 0)
+    return _search(step)
+
+
+def request_wait(arbiter, ahead):
+    """Worst count of cycles that a request which finds `ahead` requests in the buffer waits."""
+    def step(state):
+        waiting = state.ahead >= 0
+        for following, grants, _ in _bank_cycles(arbiter, state, head_present=waiting):
+            if not waiting:
+                yield following
+                yield following._replace(count=0, ahead=ahead)
+            elif grants.att and state.ahead == 0:
+                yield following._replace(count=0, ahead=-1)
+            else:
+                yield following._replace(count=state.count + 1, ahead=state.ahead - int(grants.att))
+    return _search(step, ahead=-1)
+
+
+def fill_head_wait(arbiter, write_cost=None):
+    """Worst count of cycles that the fill head waits while no move writes its bank.
+
+    With write_cost, move writes are free and each cycle of a move write takes
+    write_cost off the count, so that a finite result bounds the wait at that
+    result plus write_cost for each move write.
+    """
+    def step(state):
+        for following, grants, inputs in _bank_cycles(arbiter, state,
+                                                      move_writes=write_cost is not None):
+            count = 0
+            if inputs.fill is not None and not grants.fill:
+                count = max(-WAIT_CAP, state.count + 1 - (write_cost if inputs.write else 0))
+            yield following._replace(count=count)
+    return _search(step)
+
+
+def move_wait(arbiter):
+    """Worst wait of a move beat from its first issue to the edge at which its read is sampled.
+
+    One new move read is marked at a time, and the count is its refusals.
+    """
+    def step(state):
+        marked = any(entry is not None and entry[1] for entry in state.refused)
+        marks = (False,) if marked else (False, True)
+        for following, grants, inputs in _bank_cycles(arbiter, state, marks=marks):
+            count = state.count
+            if inputs.read is not None and inputs.read[1]:
+                count = 0 if grants.move_read else count + 1
+            yield following._replace(count=count)
+    refusals = _search(step)
+    return READ_EDGE + REISSUE_CYCLES * refusals
 
 
 # case files
