@@ -187,6 +187,7 @@ handoff-pack:
 	  $(call handoff_put,eco/kvc_top_r11.odb,$(R11_TOP_RESULTS)/6_final.odb,make r11-top: release 1.1's database of the top) && \
 	  $(call handoff_put,eco/eco_apply.tcl,flow/scripts/eco_apply.tcl,the ECO stage at both levels) && \
 	  $(call handoff_put,eco/eco_cones.py,flow/scripts/eco_cones.py,the cone compare of the ECO stage) && \
+	  $(call handoff_put,eco/r11_top_netlist.py,flow/scripts/r11_top_netlist.py,release 1.1's edit of the top's netlist) && \
 	  $(call handoff_put,eco/rtl.patch,eco/rtl.patch,release 1.0's change to the RTL) && \
 	  $(call handoff_put,eco/rtl_r11.patch,eco/r1.1/rtl.patch,release 1.1's change to the RTL after release 1.0's))
 	{ printf 'packed at commit %s%s\n' $$(git rev-parse --short HEAD) "$$(git diff --quiet HEAD || echo ', with changes not committed')"; \

@@ -5,26 +5,26 @@ Integration of kvc_top
 runs at 1.0 GHz on one clock, ``clk``, with one reset, ``rst_n``, and holds
 four instances of the hardened partition ``kvc_bank``. The ports and their
 protocols are given in the interface specification (Interface of kvc_top).
-The hand-off is that of the design with the age limit in the bank arbiter
-(specification, Age limit). ``make handoff-eco`` writes it into
-``build/handoff_eco`` with the views of both levels, so that the chip can
-time the block by its own views or flat with the partitions. The age limit
-is an ECO on the routed partition, and the top takes an ECO stage of its own
-that repairs the nets into the partitions' age pins (2 cells added, 2
-resized). ``make handoff`` still packs the design without the limit into
-``build/handoff``.
+The hand-off is that of release 1.1, with every move beat read within 8
+cycles of its first issue and a wait limit for the head of each bank's fill
+buffer (specification, Age limit). ``make handoff`` writes it into
+``build/handoff`` with the views of both levels, so that the chip can time
+the block by its own views or flat with the partitions. Release 1.1 is an
+ECO on release 1.0's routed partition and on release 1.0's routed top (43
+cells added to the top, 12 resized). No pin moves and no pin is added, and
+the pins' timing budgets do not change. ``make handoff-eco`` and ``make
+handoff-frozen`` still pack release 1.0 and the frozen design into
+``build/handoff_eco`` and ``build/handoff_frozen``.
 
 The figures below come from one ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout at commit 08e4a6d. That run built the partition and the
-top's eighth route, made the age-limit ECO on the routed partition and the
-top's ECO stage, and gave SIGNOFF PASS under the release bars for the
-frozen partition and top and for the changed partition and the top with
-it. Flat timing across both levels meets setup and hold in both modes at
-SS and FF (with the age limit +17.9 ps setup at SS and +8.3 ps hold at FF
-in mission mode), and the scan flush passes. The design with the age limit
-is the eighth route with the changed partition's views, and the flat
-timing and scan flush of that design use the changed partition's netlist
-and parasitics. ``make handoff-eco`` ran after it in the same checkout. Each hand-off names its sources in its MANIFEST.
+a clean checkout at commit f37c972. That run built the frozen
+partition and the top's eighth route, release 1.0's ECO on both, release
+1.1's ECO on release 1.0's routed partition and top, and gave SIGNOFF PASS
+under the release bars for release 1.1's changed partition and top. Flat
+timing across both levels meets setup and hold in both modes at SS and FF
+(+11.3 ps setup at SS and +7.8 ps hold at FF in mission mode), and the scan
+flush passes, both on release 1.1's netlists and parasitics. Each hand-off
+names its sources in its MANIFEST.
 
 Outline
 -------
@@ -66,8 +66,8 @@ Pins
 ----
 
 Every signal pin lies on the block's outer edges or on the two notch edges.
-The coordinates are those of the eighth top route. The age-limit ECO
-moves no pin of either level, and the changed partition's LEF is the frozen
+The coordinates are those of the eighth top route. Neither release's ECO
+moves a pin of either level, and the changed partition's LEF is the frozen
 partition's.
 
 .. list-table::
@@ -149,8 +149,9 @@ sources.
      - 2.07%
 
 The drops are the sign-off command's at TT (0.7 V), on the design with the
-age limit in the clean run at commit 08e4a6d, with the workload's power:
-137.7 mW for the block, of which 25.9 mW for each changed partition. Both
+release 1.1's design in the clean run at commit f37c972, with the
+workload's power: 137.9 mW for the block, of which 25.9 mW for each changed
+partition under the top bench's workload (``make r11-bank-power``). Both
 rails are worst in ``u_bank0``, at (77.112, 423.573) um for VDD. Every level
 keeps its share. With the frozen partition the eighth route reads 1.85% and
 1.56% at the top.
@@ -176,41 +177,41 @@ which the views carry as clock-tree arcs.
    * - ``u_bank0``
      - 207.8
      - 115.0
-     - 217.0 (208.3 to 227.0)
-     - 114.8
+     - 217.1 (208.4 to 226.9)
+     - 114.9
    * - ``u_bank1``
      - 204.6
      - 111.9
-     - 217.2 (208.5 to 227.2)
-     - 114.8
+     - 217.2 (208.6 to 227.1)
+     - 114.9
    * - ``u_bank2``
      - 193.5
      - 107.1
-     - 220.2 (211.6 to 230.2)
+     - 220.3 (211.6 to 230.1)
      - 115.9
    * - ``u_bank3``
      - 200.4
      - 118.6
-     - 215.1 (206.4 to 225.1)
-     - 114.1
+     - 215.1 (206.5 to 225.0)
+     - 114.2
 
-Over every register and macro clock pin of both levels (36,827 pins) the
-clock arrives between 405.1 and 434.8 ps at SS (mean 417.2 ps, the top's own
+Over every register and macro clock pin of both levels (36,843 pins) the
+clock arrives between 405.1 and 434.7 ps at SS (mean 417.2 ps, the top's own
 registers and macros 414.1 ps) and between 215.7 and 242.1 ps at FF (mean
 229.7 ps). The latest pins at SS are inside ``u_bank0``. The figures inside
 a partition are its registers' arrival less its pin's. They come from the
-flat timing of the design with the age limit (``make flat-timing-eco``) in
-the clean run at commit 08e4a6d.
+flat timing of release 1.1 (``make flat-timing-r11``) in the clean run at
+commit f37c972.
 
 The sign-off command times one level at a time from its own ``clk`` port.
 It puts the mean register arrival at 414.2 ps at SS, 298.4 ps at TT and
 232.5 ps at FF for ``kvc_top`` with the changed partition's views, and at
-224.6, 156.7 and 118.9 ps for the changed ``kvc_bank``. The changed
+224.7, 156.7 and 118.9 ps for the changed ``kvc_bank``. The changed
 partition's timing views give, at zero input transition, a clock-tree path
 of 192.5 to 226.8 ps at SS and 100.8 to 124.2 ps at FF from its pin. The
 views' arcs are the early and late arrivals under the 5% OCV derates, while
-the flat figures are taken midway between the two. The top's views with the
-changed partition are written by ``make handoff-eco``.
+the flat figures are taken midway between the two. These arcs were read on release 1.0's views and not again on release 1.1's.
+The top's views with the changed partition are written by ``make handoff``.
 
 The reset synchronizer's two flip-flops are not port registers: ``rst_n``
 reaches only their asynchronous clears and carries a bound without the
@@ -240,14 +241,18 @@ chain with an odd number of inversions returns its pattern inverted.
      - in
      - flip-flops
      - inverted
-   * - 4b to 4b + 2
+   * - 4b, 4b + 1
      - ``u_bank<b>``
      - 1,471
      - yes
+   * - 4b + 2
+     - ``u_bank<b>``
+     - 1,472
+     - no
    * - 4b + 3
      - ``u_bank<b>``
-     - 1,474
-     - no
+     - 1,477
+     - yes
    * - 16, 18
      - ``kvc_top``
      - 3,314
@@ -257,10 +262,12 @@ chain with an odd number of inversions returns its pattern inverted.
      - 3,315
      - yes
 
-The ECO puts its two new age flip-flops on chain 4b + 3, which had 1,472
-before. All 20 chains were flushed without a wrong or unknown bit on the
-routed netlists of the eighth top route and the changed partition
-(``make scan-flush-eco``, clean run at commit 08e4a6d).
+Release 1.0's ECO put its two age flip-flops on chain 4b + 3. Release 1.1's
+puts each of its four flip-flops next to the nearest flip-flop of its
+clock, three on chain 4b + 3 and one on chain 4b + 2, which had 1,474 and
+1,471 before. All 20 chains were flushed without a
+wrong or unknown bit on release 1.1's routed netlists of both levels
+(``make scan-flush-r11``, clean run at commit f37c972).
 
 Port budgets
 ------------
@@ -321,17 +328,19 @@ under the same port rows as the frozen one.
 Hand-off views
 --------------
 
-``build/handoff_eco`` holds a folder for each level, ``kvc_top`` and
-``kvc_bank``. Corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C) and FF
-(0.77 V, 0 C). The partition's files are written from the ECO's routed
-database, ``build/eco/orfs/results/asap7/kvc_bank/eco``, and its LEF and
-timing models from the views of that database in ``build/eco/abstract``
-(``make bank-eco-abstract``). The top's LEF and timing models are written
-again over the changed partition's models, into ``build/eco/top_abstract``.
-The top's GDS, netlist and parasitics come from the database of its ECO
-stage, ``build/eco/top/results/asap7/kvc_top/eco`` (``make top-eco``): the
-eighth route with the nets into the partitions' age pins repaired, and the
-GDS merged with the changed partition's layout.
+``build/handoff`` holds a folder for each level, ``kvc_top`` and
+``kvc_bank``, and a folder ``eco`` with both levels' ECO databases, the ECO
+scripts and both releases' RTL patches. Corners are SS (0.63 V, 100 C), TT
+(0.7 V, 25 C) and FF (0.77 V, 0 C). The partition's files are written from
+release 1.1's routed database, ``build/eco11/orfs/results/asap7/kvc_bank/eco``,
+and its LEF and timing models from the views of that database in
+``build/eco11/abstract`` (``make r11-bank-abstract``). The top's LEF and
+timing models are written over the changed partition's models, into
+``build/eco11/top_abstract``. The top's GDS, netlist and parasitics come
+from release 1.1's top, ``build/eco11/top/results/asap7/kvc_top/eco``
+(``make r11-top``): the eighth route with release 1.0's repair of the nets
+into the partitions' age pins and release 1.1's edit of the move generator,
+and the GDS merged with the changed partition's layout.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +352,8 @@ GDS merged with the changed partition's layout.
      - the final stage of the level's layout flow. The top's GDS holds the
        changed partition's layout in its ``kvc_bank`` cell.
    * - ``LEVEL.lef``
-     - the routed database (``make bank-eco-abstract``, and the top's
-       abstract in ``make handoff-eco``).
+     - the routed database (``make r11-bank-abstract``, and the top's
+       abstract in ``make handoff``).
        The top's shapes are grown over its routes so that the notch stays
        open, and its supply pins are the M9 straps. The partition is
        blocked on the layers it uses, and its supply pins are its M6
@@ -404,13 +413,13 @@ Estimates
 - The top's supply analysis draws each partition's current at the middle of
   each of its M6 supply pins, so the top's drop at a partition rests on the
   stacks nearest its centre line and not on where its cells draw current.
-- The age limit bounds a move beat's wait from its latest first issue, at
-  8 cycles. Each cancel in a chain of compaction in place starts a new first
-  issue, so a beat can be read long after its first (18 cycles for the third
-  move of an in-place shift by one). Reads of one sub-bank in every cycle
-  still hold a fill of that sub-bank, the fills behind it and every later
-  accept. Both are stated in the specification (Age limit) and are findings
-  R23 and R24 of the design review (review of the age limit).
+- A read's latency now counts a fill head that has waited 3 cycles as
+  contention, and a read with no earlier read of its lane outstanding
+  transfers its data within 10 cycles of its request beside moves and fills
+  of its bank, 8n + 14 with n outstanding (interface specification,
+  Attention reads). Reads with nothing else running still take 7 cycles.
+  While a lane reads one sub-bank in every cycle and fills of it arrive at
+  full rate, the bank serves 3 of the lane's reads in 4 cycles.
 
 Open items
 ----------

@@ -419,9 +419,9 @@ Age limit
 Without a limit a move read loses the port to every attention read that it
 meets, so a lane that reads its bank in every cycle holds that bank's moves
 for as long as it reads. Release 1.0 added the age limit below to the bank
-arbiter. Release 1.1 keeps it, removes the cancels from the top so that the
-limit holds from a beat's first issue, and adds a wait limit for the head
-of the fill buffer. This section describes release 1.1, and its last part
+arbiter. Release 1.1 keeps it, stops the top's cancels so that the limit
+holds from a beat's first issue, and adds a wait limit for the head of the
+fill buffer. This section describes release 1.1, and its last part
 gives what release 1.0 did otherwise.
 
 The promise is that every move beat is read at most 8 cycles after its

@@ -186,11 +186,31 @@ router's violations.
      - 57 tracks
      - 0
      - 54,866 cells
+   * - ``kvc_bank``, release 1.1's ECO on release 1.0's (:doc:`release_1_1`)
+     - sign-off, PASS
+     - f37c972
+     - +19.2
+     - 0
+     - +9.0
+     - not run
+     - 0
+     - 10,916 cells, 194 changed from the frozen partition (1.78%)
+   * - ``kvc_top`` eighth route with both ECOs, clean ``make signoff`` under the release bars (:doc:`release_1_1`)
+     - sign-off, PASS at ``kvc_bank_r11`` and ``kvc_top_r11``
+     - f37c972
+     - +11.5
+     - 0
+     - +9.6
+     - 57 tracks
+     - 0
+     - 54,908 cells, 47 changed (0.09%)
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by
 ``make bank-place`` and ``make top-place``; the routed partition of its
 second route (``kvc_bank_route.png``, ``make bank-route``) and the routed top
 of its eighth route in the clean ``make signoff`` at commit 08e4a6d
-(``kvc_top_route.png`` and the small copy ``kvc_top_small.png``,
-``make top-route``).
+(``kvc_top_route.png``, ``make top-route``); and the routed top of release
+1.1 in the clean ``make signoff`` at commit f37c972
+(``kvc_top_r11_route.png`` and the small copy ``kvc_top_small.png``,
+``make r11-top-image``).

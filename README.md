@@ -11,10 +11,10 @@ moves, and runs at 1.0 GHz in ASAP7.
 
 The design is a top level, `kvc_top`, with four instances of one hardened
 bank partition, `kvc_bank`, on an L-shaped outline: 18 SRAM macros and about
-98,000 cells. The picture shows the routed top, with the partitions in the
-arms and the top's logic in the elbow (run: `make top-route`, the top's
-eighth route in `runs/runs.rst`, from the clean `make signoff` at commit
-08e4a6d).
+98,600 cells. The picture shows the routed top of release 1.1, with the
+partitions in the arms and the top's logic in the elbow (run: `make
+r11-top-image` in the checkout of the clean `make signoff` at commit f37c972; the top's
+eighth route with both releases' changes, `runs/runs.rst`).
 
 The specification is in `doc/` (the design in `spec.rst`, the ports,
 packets and registers in `interface.rst`, the review table in
@@ -23,132 +23,145 @@ packets and registers in `interface.rst`, the review table in
 `integration.rst`). The tools that run each step, and their versions, are
 listed in `tools/README.rst`.
 
-## Status: release 1.0
+## Releases
 
-Release 1.0 is the commit tagged `v1.0`. Its figures come from one
+| release | design | commit | figures from |
+| --- | --- | --- | --- |
+| 1.0 | the frozen design and the age limit in the bank arbiter, as an ECO on the routed partition | d70700d | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at 08e4a6d |
+| 1.1 | release 1.0 with every move beat read within 8 cycles of its first issue and a wait limit for the fill buffer's head, as an ECO on release 1.0's routed partition and top | the commit that carries this table; the commits after f37c972 change documents, run records and the hand-off's file list only | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at f37c972 |
+
+Tags `v1.0` and `v1.1` may name the same commits; the table does not rest on them.
+
+## Status: release 1.1
+
+Release 1.1 is the design of this checkout. Its figures come from one
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at commit
-08e4a6d, which the tagged commit follows with the README, the integration
-notes and the records in `runs/` alone. That run built both levels from
-their sources, made the age-limit ECO on the routed partition (`eco/`,
-`make bank-eco top-eco`), and gave SIGNOFF PASS under the release bars at
-all four configurations: the frozen partition `kvc_bank`, the frozen top
-`kvc_top`, the changed partition `kvc_bank_eco` and the top with it,
-`kvc_top_eco`. Flat timing across both levels meets setup and hold in
+f37c972, which rebuilt the frozen design, release 1.0's ECO and this
+release's ECO and gave SIGNOFF PASS under the release bars for release
+1.1's configurations, the changed partition `kvc_bank_r11` and the top with
+it, `kvc_top_r11`; flat timing across both levels meets setup and hold in
 both modes at SS and FF, and every check of the project's own passed. The
-same run at commit f78e53f, before the stamp that lets `make top-eco` skip
-the top's ECO stage when its inputs' content is unchanged, gave the same
-verdicts and figures. The design is signed off. The items under Open are
-targets of the project's own that are not met, and things that no check
-measures.
+design is signed off. Release 1.0's configurations stay in `signoff/`;
+`make signoff-1.0` builds the same layouts and signs them off as released,
+which was not run for this release. The items under Open are targets of the
+project's own that are not met, and things that no check measures.
+
+Release 1.1 is a functional ECO on release 1.0's routed databases. Every
+move beat is read at most 8 cycles after the first time the top sends it,
+whatever the attention reads: the top no longer cancels the successor of a
+refused beat, and chooses no new beat for a cycle in which a re-issue
+leaves, so that no beat is dropped; the bank never refuses a re-issue
+(release 1.0's age limit). The head of each bank's fill buffer takes the
+port once it has waited 3 cycles, so a lane that reads one sub-bank in
+every cycle no longer holds a fill and the accepts behind it
+(specification, Age limit; review findings R23, R24 and R27 to R32).
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +113.5 ps (+28.4 ps after the ECO), top +19.1 ps, flat across both levels +16.0 ps (+17.9 ps with the ECO) | sign-off of each level; `make flat-timing flat-timing-eco` |
-| hold at SS and FF (8 ps uncertainty) | met | partition +8.5 ps (+8.7 ps after the ECO), top +9.6 ps, flat +7.7 ps (+8.3 ps with the ECO), all at FF | same runs |
-| scan shift at 100 MHz | met | flat setup +6,197.9 ps at SS (+6,199.9 ps with the ECO), hold +7.7 ps at FF (+8.3 ps); 20 chains flushed on the routed netlists, with the ECO's two flops in chain 3 | `make flat-timing-eco`, `make scan-flush-eco` |
-| attention read, request to data | at most 10 cycles | 7 | bench `+test=workload`; `make targets-check` |
-| hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle | `make targets-check` |
+| clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +19.2 ps (+28.4 ps in release 1.0, +113.5 ps frozen), top +11.5 ps (+19.1 ps), flat across both levels +11.3 ps (+17.9 ps) | sign-off of each level; `make flat-timing-r11` |
+| hold at SS and FF (8 ps uncertainty) | met | partition +9.0 ps, top +9.6 ps, flat +7.8 ps, all at FF | same runs |
+| scan shift at 100 MHz | met | flat setup +6,195.5 ps at SS, hold +7.8 ps at FF; 20 chains flushed on the routed netlists, with the change's four new flip-flops on the partition's chains | `make flat-timing-r11`, `make scan-flush-r11` |
+| attention read, request to data | at most 10 cycles | 7 with nothing else running; within 10 for a read with no earlier read outstanding beside moves and fills of its bank, 8n + 14 with n outstanding | bench `+test=workload`, `+test=age_limit`; `make targets-check-r11` |
+| hazard compare against 24 pending moves | one cycle | 96 of 96 entry and lane pairs in one cycle, worst slack 38.3 ps | `make targets-check-r11` |
 | moves | 16-slot path in 32 cycles | 32 (`path16_cycles`) | bench `+test=workload` |
 | fills | one beat a cycle | 1.00 (`fill_cycles_per_beat`) | bench `+test=workload` |
-| age limit (late change) | a move beat starved by attention reads for at most 8 cycles | 6 cycles from its latest first issue (`move_wait_cycles`); `starved_path_cycles` 2,143 before, 281 after (bound 282) | partition bench `kvc_bank_tb`; `make eco-probe`; bench `+test=age_limit` |
-| ECO size | changed and added cells under 3% of the partition's | 95 of 10,900 (0.87%: 53 added, 42 removed) | sign-off `frozen` of `kvc_bank_eco`; `make bank-eco-check` |
-| partition utilization | 54% | 54.4% at the routed database | `make bank-routed-check` |
-| channels between stacked partitions | at most 12 um | 10.536 and 10.728 um | `make top-routed-check` |
-| SLVT share | at most 35% of cells | about 1% | same run |
-| static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 1.86% = 2.38%, VSS 0.50% + 1.57% = 2.07% | sign-off `ir` of `kvc_bank_eco` and `kvc_top_eco` |
-| layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified; over the partitions M7 carries only the top's signals and the landings of the supply stacks | `make bank-routed-check top-routed-check` |
-| cells | about 101,000 | 98,418 by the sign-off count (4 x 10,888 + 54,866), 98,466 with the ECO (4 x 10,900 + 54,866) | sign-off of each level |
+| age limit (late change) | a move beat starved by attention reads for at most 8 cycles | 6 cycles from its first issue (`move_wait_cycles`, a goal of `kvc_bank_r11` on the partition bench, and 6 in the probe with the real top over in-place shifts by 1 to 16 slots); `starved_path_cycles` 281 (bound 282) | partition bench `kvc_bank_tb`; `make r11-probe`; bench `+test=age_limit` |
+| fill wait limit | a fill and the accepts behind it finish while a lane reads one sub-bank in every cycle | a fill head waits at most 4 cycles (`fill_wait_cycles` 4, a goal); the accept behind four held fills in 46 cycles (`held_fill_cycles`, bound 53, a goal of `kvc_top_r11`) | partition bench; bench `+test=wait_limits` |
+| ECO size | changed and added cells under 3% of the partition's | partition 194 of 10,916 (1.78%: 124 added, 70 removed, counted from the frozen partition with release 1.0's change); top 47 of 54,908 (0.09%: 45 added, 2 resized) | sign-off `frozen`; `make r11-bank-check r11-top-check` |
+| partition utilization | 54% | 54.4% at the routed database | sign-off `placement` |
+| channels between stacked partitions | at most 12 um | 10.536 and 10.728 um | `make r11-routed-check` |
+| SLVT share | at most 35% of cells | 2.0% | same run |
+| static IR drop per rail, both levels added | at most 3% (1% partition, 2% top) | VDD 0.52% + 1.86% = 2.38%, VSS 0.50% + 1.57% = 2.07% | sign-off `ir` of `kvc_bank_r11` and `kvc_top_r11` |
+| layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified | `make r11-routed-check` |
+| cells | about 101,000 | 98,572 by the sign-off count (4 x 10,916 + 54,908) | sign-off of each level |
 | SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
-| power (workload, TT) | none given | 136.75 mW (137.70 mW with the ECO, of which 25.9 mW in each changed partition) | sign-off `power` of `kvc_top` and `kvc_top_eco` |
-| sign-off | SIGNOFF PASS at every level | `kvc_bank`, `kvc_top`, `kvc_bank_eco` and `kvc_top_eco` SIGNOFF PASS under `--release` | `make signoff` at 08e4a6d |
-| coverage | 90% of lines and branches | top 99.9% and 99.8%, partition 100% and 100% | sign-off `coverage`, also in CI |
+| power (workload, TT) | none given | 137.9 mW, of which 25.9 mW in each partition (measured under the top bench's workload) | sign-off `power` of `kvc_top_r11`; `make r11-bank-power` |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank_r11` and `kvc_top_r11` SIGNOFF PASS under `--release` | `make signoff` at f37c972 |
+| coverage | 90% of lines and branches | top 99.9% and 99.6%, partition 100% and 100% (the partition bench alone) | sign-off `coverage`, also in CI |
 
 Closed in this release:
 
-- The top's supply grid carries no M7 straps over the partitions: each M9
-  strap lands on the partitions' M6 pins through stacks, and the mesh is
-  M8 and M9 (floorplan document, Power grid). The top's drop is within its
-  2% share on both rails, so the partitions' parasitics leave out nothing
-  of the top's supply (review finding R21).
-- The top's size is within the renewed ceiling (54,866 cells against
-  110,000), and the locked limits match the requirements.
-- The router's 54 violations at the west edge (M4 pins against supply
-  stack pads) are gone, and detailed routing ends clean.
-- Hold buffers in the top fell from 8,515 to 2,576, mostly by keeping
-  each clock branch's flip-flops together in the scan chains.
-- The reset synchronizer no longer counts among the port registers:
-  `rst_n`, which reaches only its asynchronous clears, keeps a bound of one
-  period without the clock's latency and no hold check (port skew 65.6 ps
-  before, 9.1 ps now). The flat timing script tells the unloaded input bits
-  that the timer then lists as unconstrained apart from any other
-  unconstrained endpoint, which still fails it (`runs/top_closure.rst`).
-- The age limit is made as an ECO on the routed partition (95 cells,
-  0.87%), with its specification, review (R23 to R26), tests, model and
-  sign-off configurations, and the top takes an ECO stage of its own for
-  the changed partition's age pins (2 cells added, 2 resized), which also
-  merges the changed partition's layout into the top's GDS.
-- The hand-off of the design with the age limit (`make handoff-eco`):
-  GDS, LEF, netlists, Liberty for both modes and three corners, SPEF per
-  corner, SDC per mode, the partition's port budgets, and the ECO's
-  databases and scripts; the integration notes in `doc/integration.rst`.
+- Every move beat is read within 6 cycles of its first issue (2 or 6), also
+  in chains of compaction in place, where release 1.0 read beats up to 28
+  cycles after their first issue (R23). The bound is judged by `signoff run`
+  on the partition bench, which is the main bench of the changed partition's
+  configuration, and by the probe with the real top.
+- A fill head that a lane's reads of its sub-bank hold is written within 4
+  cycles, so the fill, the fills behind it and the accepts behind them
+  finish while the reads last (R24); the top bench's R24 case expects the
+  free report while the reads last.
+- The change is made on release 1.0's routed databases: the partition's
+  by the cone compare of the ECO stage, the top's by an edit of its netlist
+  that the sign-off proves equal to the changed RTL; no cell of either
+  frozen layout moved, and outline and pins are kept.
+- A race in the top bench's random traffic, which could fill a slot that a
+  pending accept frees against the interface's rule, is fixed, and the bench
+  now fails on such a fill.
 
 Open:
 
 - The top's global route still ends 57 tracks over the adjusted capacity
-  on 56 gcell edges (187 on the sixth route, 31 to 82 on the trials of
-  the eighth), at the mouth of the north arm's channel where the
-  partitions' buses leave it; every such edge has free tracks and detailed
-  routing ends with no violation, but the overflow is not 0 after four
-  trials (`runs/top_closure.rst`).
+  on 56 gcell edges at the mouth of the north arm's channel; every such edge
+  has free tracks and detailed routing ends with no violation, but the
+  overflow is not 0 after four trials (`runs/top_closure.rst`).
 - The router's cures against neighbours' noise are off. On all nets they
   cost 17,426 buffers, triple the overflow and 51 ps of setup at global
   route, and they cannot be limited to the nets over the partitions, so
   those nets carry no noise margin, which no check measures.
 - Most of the top's remaining hold buffers lie on the east-arm partitions'
   move data into the crossbar input registers, where the routed top has
-  about 50 ps more hold slack at FF than it needs; the clock of those
-  registers was not moved against the partitions' insertion delay. The
-  repair at global route goes on inserting buffers once its worst slack
-  meets its margin, which was not traced, and a trial that left hold to
-  that repair alone added buffers (2,704 against 2,576;
-  `runs/top_closure.rst`).
-- The age limit bounds a move beat's wait from its latest first issue. A
-  beat in a chain of cancels of a compaction in place restarts its age and
-  can wait up to 28 cycles from its first issue, and a fill whose sub-bank
-  an attention read takes in every cycle is still held (review R23, R24).
-  Two mutants of the changed arbiter are caught only by the partition's
-  own bench, which a release does not count.
-- The top's flow and sign-off read the partition's mission-mode views in
-  both modes; the shift-mode views go into the hand-off only, and the flat
-  run times the scan paths inside the partitions.
-- Two mutants of the frozen `kvc_bank` survive (28 of 30 caught):
-  `err_slot[4]` stuck in cycles without a parity error, which the top
-  never reads, and `data_move_q` not cleared by reset; no test at the
-  ports can see either.
-- The supply analysis draws each partition's current at the middle of
-  each of its M6 supply pins; the SRAM views are typical only and the
-  SRAM macros are empty cells in the GDS, so paths through them and their
-  power are estimates. The sign-off DRC runs on a sample of the top's
-  windows (353 of 1,764).
+  about 50 ps more hold slack at FF than it needs (`runs/top_closure.rst`).
+- The top keeps its cancels for stale views and its drop of a new beat that
+  meets a re-issue, as routed; with the new rule neither acts, which an
+  assertion checks in every run, but the logic stays in the layout.
+- The partition's ECO mapped the new attention grant with nine cells after
+  the request buffer's sub-bank where release 1.0 had four, so its worst
+  path lost 9.5 ps (`runs/release_1_1.rst`). The top's `rtl` check rests 16
+  of 42,490 compare points on random cycles.
+- Two mutants of the top survive (28 of 30 caught), both in units that the
+  release does not change: the score compare of the bank matching
+  (`kvc_move_match`) stuck at 1, and `mark_older` stuck at 1 in the fill
+  input. No better test was written for them in this release.
+- The review covered a first form of the change; the final form of the
+  urgent fill (it holds the attention read of either sub-bank) and the top's
+  rule for a re-issue's cycle were checked by the benches, the probe, the
+  search of the bank's arbitration and the pipeline model, but not reviewed
+  again. The pipeline model runs at three beats a slot, and the head's
+  bounds of 7 and 8n + 8 are checked there but not reached.
+- The partition bench, the main bench of the changed partition, is a stress
+  bench; the top's supply analysis takes each partition's power from a
+  separate run under the top bench's workload (`make r11-bank-power`).
+- Release 1.0's items that remain: the top's flow and sign-off read the
+  partition's mission-mode views in both modes; two mutants of the frozen
+  `kvc_bank` survive its own configuration (`err_slot[4]`, `data_move_q`
+  reset); the supply analysis draws each partition's current at the middle
+  of its M6 supply pins; the SRAM views are typical only and the SRAM
+  macros are empty cells in the GDS, so paths through them and their power
+  are estimates; the sign-off DRC runs on a sample of the top's windows.
+
 
 ## Building and testing
 
 The sign-off command `signoff` must be installed; it judges every level
-(`signoff/kvc_bank.toml`, `signoff/kvc_top.toml`). Only its SIGNOFF PASS
-counts as signed off. The flow is OpenROAD-flow-scripts in `$FLOW_HOME`.
+(`signoff/kvc_bank_r11.toml` and `signoff/kvc_top_r11.toml` for release
+1.1, `signoff/kvc_bank.toml`, `signoff/kvc_top.toml`, `signoff/kvc_bank_eco.toml`
+and `signoff/kvc_top_eco.toml` for the frozen design and release 1.0). Only
+its SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts in
+`$FLOW_HOME`.
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: bench, design, coverage and mutants at both levels, and of the design with the age limit (`make test-eco`); the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
-| `make signoff` | both levels from their sources to GDS, the age-limit ECO on both routed databases, `signoff run` on the four configurations (`kvc_bank`, `kvc_top`, `kvc_bank_eco`, `kvc_top_eco`), then flat timing, the scan flush, the four-state check, the ECO probe and the checks of the routed layouts against the targets, for both designs; outside CI, about 1 h 40 min at 4 threads; `SIGNOFF_FLAGS=--record` records the figures after a change, `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make bank-eco`, `make top-eco`, `make handoff-eco` | the age-limit ECO on the routed partition (patches in `eco/`), the top with the changed partition, and the hand-off of that design in `build/handoff_eco` |
-| `make model-eco`, `make eco-probe` | the pipeline model with the age limit; the simulator probe of the partitions' beat commands (`move_wait_cycles`) |
+| `make test` | the CI checks: bench, design, coverage and mutants at both levels, of release 1.0 (`make test-eco`) and of release 1.1 (`make test-r11`); the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
+| `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases), `signoff run` on release 1.1's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the share of changed cells at each level and the probe of the partitions' beat commands; outside CI, about 1 h 3 min at 4 threads on the machine of the release run (the time depends on the machine); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1.0` | the same layouts, and the sign-off of the frozen design and of release 1.0 with their checks, as released |
+| `make r11-bank`, `make r11-top` | release 1.1's change on release 1.0's routed partition and top (patches in `eco/r1.1/`, the top's edit in `flow/scripts/r11_top_netlist.py`) |
+| `make bank-eco`, `make top-eco` | release 1.0's change on the routed partition (patches in `eco/`), and the top with the changed partition |
+| `make handoff` | the views of release 1.1 for the chip in `build/handoff`: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for each corner, constraints for each mode, the partition's port budgets, both ECO databases, scripts and RTL patches, and a MANIFEST; `make handoff-eco` and `make handoff-frozen` pack release 1.0 and the frozen design, `make handoff-pack` packs from the folders in `BANK_HANDOFF_RESULTS`, `BANK_HANDOFF_ABSTRACT`, `TOP_HANDOFF_RESULTS` and `TOP_HANDOFF_ABSTRACT` |
+| `make model`, `make model-eco`, `make model-r11` | the Murphi protocol models of the frozen design, of release 1.0 and of release 1.1 (outside CI) |
+| `make r11-probe`, `make eco-probe` | the simulator probe of the partitions' beat commands beside the top bench (`move_wait_cycles` from the first issue), for release 1.1 and 1.0 |
+| `make flat-timing-r11`, `make scan-flush-r11`, `make xcheck-r11` | flat timing across both levels from the sign-off command's netlists and parasitics, the scan flush and the four-state check on release 1.1's routed netlists; `make flat-timing`, `make scan-flush`, `make xcheck` do the same for the frozen design |
+| `make r11-routed-check`, `make targets-check-r11`, `make r11-bank-check`, `make r11-top-check` | the targets that the sign-off command does not measure, on release 1.1 |
 | `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` and `make top-abstract` write each level's LEF and a timing view for each mode and corner |
-| `make handoff` | the views of both levels for the chip in `build/handoff`: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for each corner, constraints for each mode, the partition's port budgets and a MANIFEST; `make handoff-pack` packs them alone, from the folders in `BANK_HANDOFF_RESULTS`, `BANK_HANDOFF_ABSTRACT`, `TOP_HANDOFF_RESULTS` and `TOP_HANDOFF_ABSTRACT` (the flows' own by default) |
-| `make flat-timing` | flat timing across both levels from the sign-off command's netlists and parasitics |
-| `make scan-flush`, `make xcheck` | the scan flush on the routed netlists; the four-state check after reset |
-| `make bank-routed-check`, `make top-routed-check`, `make targets-check` | the targets that the sign-off command does not measure |
-| `make model` | the Murphi protocol models (outside CI) |
 | `make bank-place`, `make top-place`, `make bank-check`, `make top-check` | each level through placement, and its floorplan check |
 
 `.ci/run` installs what CI needs and calls `make test`.
