@@ -14,8 +14,9 @@ include flow/checks/targets.mk
 include flow/flat/flat.mk
 include flow/eco/eco.mk
 include flow/eco/r11.mk
+include flow/r12/r12.mk
 
-.PHONY: help test test-function test-eco test-r11 test-sim test-unit test-flow test-early test-checks signoff handoff
+.PHONY: help test test-function test-eco test-r11 test-r12 test-sim test-unit test-flow test-early test-checks signoff handoff
 
 help:
 	@echo "make test        checks run in CI (function, model tests, bank flow to placement, equivalence, early sign-off, floorplan checks)"
@@ -26,7 +27,7 @@ help:
 	@echo "make signoff-1.0 the same layouts, and the sign-off of the frozen design and of release 1.0"
 	@echo "make handoff     the hand-off views of both levels in build/handoff"
 
-test: test-function test-eco test-r11 test-sim test-unit test-flow test-early test-checks
+test: test-function test-eco test-r11 test-r12 test-sim test-unit test-flow test-early test-checks
 
 # bench, design and lock at both levels
 test-function:
@@ -42,6 +43,11 @@ test-eco: bank-eco-src
 test-r11: r11-src
 	$(SIGNOFF) run signoff/kvc_bank_r11.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r11.function
 	$(SIGNOFF) run signoff/kvc_top_r11.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r11.function
+
+# bench, design and lock of release 1.2 (clock gates and macro clock gates), on its patched copy of the sources
+test-r12: r12-src
+	$(SIGNOFF) run signoff/kvc_bank_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r12.function
+	$(SIGNOFF) run signoff/kvc_top_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_top_r12.function
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck
