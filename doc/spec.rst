@@ -789,3 +789,431 @@ each partition, where it is registered again at the boundary.
 Each partition has one clock pin on its front edge. The top's tree starts at
 the inner corner, reaches the four partition clock pins with equal arrival,
 and gives the top's registers the partitions' internal insertion delay.
+
+Clock gating
+------------
+
+Release 1.2 has release 1.1's function at the ports, cycle for cycle. It
+recovers power with clock gates on register groups that hold their value in
+most cycles and on the clocks of the SRAM macros. Every gate is an integrated
+clock gate behind the wrapper ``kvc_clock_gate``, with its test enable on
+``scan_en``, so that in mode ``shift`` every gated register takes every
+clock edge.
+
+A group's enable is true in every cycle in which a register of the group can
+load, either exactly under the group's load condition or under a larger
+condition. A register keeps its own load condition behind the gate wherever
+the enable is larger. Groups with a synchronous reset have the reset in their
+enable, so that the reset value loads. Enables are built from register
+outputs with at most a few gate levels, because the gate's clock pin sits
+above the clock tree that it drives and so samples the enable earlier than
+the flip-flops would.
+
+Gated register groups
+~~~~~~~~~~~~~~~~~~~~~
+
+Counts are of flip-flops behind one gate. A name with an index in brackets
+stands for one gate per index.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 8 42
+
+   * - unit
+     - registers
+     - bits
+     - enable
+   * - free map
+     - bitmap word ``g`` (``allocated[64g+63:64g]``), 4 gates
+     - 64
+     - reset, or ``mark_q`` with ``mark_slot_q[7:6] == g``, or
+       ``rotate_valid`` with ``g`` equal to ``rotate_group`` or to
+       ``rotate_group + 1``
+   * - free map
+     - path record ``r`` (sequence, base, freed mask, count), 4 gates
+     - 87
+     - ``record_window`` with ``write_index == r``
+   * - free map
+     - ``rotated``, ``rotate_shift``, ``rotate_group``
+     - 72
+     - ``ends_waiting != 0``
+   * - free map
+     - ``count_bits``
+     - 64
+     - ``rotate_valid``
+   * - free map
+     - ``byte_counts``, ``released_total``
+     - 39
+     - ``count_valid | sum_valid``
+   * - free map
+     - ``free_count``
+     - 9
+     - reset, ``mark_free_q`` or ``add_valid``
+   * - free map
+     - ``alloc_slot``, ``alloc_fail``
+     - 9
+     - ``search_valid``
+   * - packet decoder
+     - head word (``head_data``, ``head_sop``)
+     - 65
+     - head empty, state ``IDLE``, or ``head_sop`` low in ``ACCEPT_MASK``,
+       ``ACCEPT_DRAFT`` or ``DROP``
+   * - packet decoder
+     - spare word (``spare_data``, ``spare_sop``)
+     - 65
+     - ``pkt_in_ready``
+   * - packet decoder
+     - ``hold_base``
+     - 8
+     - ``first_word``
+   * - packet decoder
+     - ``accept_seq``, ``accept_base``, ``accept_base_dst``, ``offset_bad``
+     - 25
+     - capture of an accept's first word
+   * - packet decoder
+     - ``accept_mask``
+     - 64
+     - capture of the mask word
+   * - packet decoder
+     - ``accept_draft``, ``mask_bad``
+     - 65
+     - capture of the draft word
+   * - packet decoder
+     - allocation fields and ``read_slot``
+     - 30
+     - state ``IDLE`` with a valid first word of type allocation or slot read
+   * - packet decoder
+     - report words (``report_word0``, ``report_word1``, ``report_long``)
+     - 65
+     - ``report_window``
+   * - destination map
+     - map word ``g`` (``pending[64g+63:64g]``), 4 gates
+     - 64
+     - reset, or the remap busy with ``map_set_slot[7:6] == g``, or
+       ``q_valid`` with ``map_clr_slot[7:6] == g``
+   * - remap
+     - ``remaining``, ``rank[5:0]``, ``dest``
+     - 78
+     - ``start``, or state ``RANK``
+   * - remap
+     - ``issue_position``, ``issue_rank``, ``issue_dest``
+     - 20
+     - state ``RANK``
+   * - remap
+     - ``mask_bytes``
+     - 32
+     - ``start``
+   * - remap
+     - ``accepted``, ``kept_q``
+     - 15
+     - ``prologue[0] | prologue[1]``
+   * - remap
+     - ``record_freed``
+     - 64
+     - ``prologue[2]``
+   * - remap
+     - ``freed_bytes``, ``record_count``
+     - 39
+     - ``prologue[3] | prologue[4]``
+   * - report
+     - event order (``tokens``)
+     - 16
+     - ``free_push``, ``overrun_valid`` or the decoder's ``report_window``
+   * - report
+     - ``overrun_pending_slot``, ``overrun_pending_beat``
+     - 11
+     - ``overrun_take``
+   * - report
+     - parity report fields (bank, fill, slot, beat)
+     - 12
+     - any bit of ``error_q``
+   * - report
+     - output words (``pkt_out_data``, ``spare_data``, ``spare_sop``)
+     - 65
+     - ``active`` or ``spare_valid``
+   * - fill input
+     - queue entry ``i`` data, 4 gates (release 1.1)
+     - 288
+     - accept of a fill with ``write_index == i``
+   * - fill input
+     - output register (release 1.1)
+     - 299
+     - ``load``
+   * - fill input
+     - queue entry ``i`` slot and beat, 4 gates
+     - 11
+     - ``write_index == i`` with entry ``i`` free
+   * - fill input
+     - bank record ``k`` of bank ``b``, slot and beat, 16 gates
+     - 9
+     - ``record_write[b] == k`` with record ``k`` free
+
+The decoder's ``report_window`` is true with ``report_valid`` low in the
+states ``IDLE``, ``ACCEPT_MASK`` and ``ACCEPT_DRAFT`` when the head holds a
+valid first word, with ``report_valid`` low in ``ACCEPT_CHECK``, in
+``ALLOC_WAIT`` with ``alloc_done``, and in ``SLOT_WAIT``. It covers every
+report load of the decoder, so the report unit gates its event order with it
+as well. With the spare word empty the report's output gate opens only in a
+cycle of ``emit``, so the port register loads the spare word or the framed
+word without a further condition. The remap's ``record_window`` is its state ``FINISH`` and covers
+``record_write``. Assertions check that each of these windows, the remap's
+busy flag and the descriptor queue's ``q_valid`` cover the valid that they
+stand for.
+
+Registers left on the free-running clock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below stay on ``clk``. Groups under about eight flip-flops
+are not gated, because a gate saves little on them. Registers that load in
+every cycle are not gated either, because no enable would change their
+clocking without changing their values.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 60 20
+
+   * - unit
+     - registers
+     - bits
+   * - free map
+     - ``mark_slot_q`` (loads every cycle), record flags and indices,
+       ``ends_waiting``, the valid pipeline, ``search_fail``,
+       ``search_group``
+     - 33
+   * - packet decoder
+     - ``first_base`` (loads every cycle), state, valid and control flags
+     - 22
+   * - remap
+     - ``issue_pending`` (loads every cycle), state, ``issue_valid``,
+       ``prologue``
+     - 10
+   * - report
+     - ``error_fill_q``, ``error_slot_q``, ``error_beat_q`` (sample the
+       banks' error fields every cycle), ``pkt_out_sop``, pointers, counters
+       and framing state
+     - 69
+   * - fill input
+     - ``head_slot``, ``head_beat``, ``head_pending``, ``overrun_slot``,
+       ``overrun_beat`` (load every cycle), ``record_older`` (one bit a
+       record, set by ``mark_older``), credits, valid bits and indices
+     - 107
+
+The remap's ``rank[6]`` is never read and is removed by synthesis, which
+leaves 258 flip-flops in the unit. The descriptor queue's own registers are
+not gated in this release.
+
+Macro clock gates
+~~~~~~~~~~~~~~~~~
+
+Each macro of the library draws 1.345 pJ on every clock edge whatever its
+enables are, so each macro clock is gated inside its wrapper. The macro's
+``ce``, ``ren`` and ``wen`` pins keep their release 1.1 connections, so a
+gate changes the power and never the function. Each wrapper has a
+``test_enable`` input on ``scan_en``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 56
+
+   * - wrapper
+     - gated clock
+     - enable
+   * - ``kvc_regfile_128x64`` (descriptor queue)
+     - ``rclk``
+     - ``read_enable``, the queue's ``read``
+   * - ``kvc_regfile_128x64`` (descriptor queue)
+     - ``wclk``
+     - ``write_enable``, the queue's ``write_valid``
+   * - ``kvc_sram_256x32`` (slot map)
+     - ``clk``
+     - ``ce``, a remap mark or a decoder access
+   * - ``kvc_sram_256x256`` (sub-bank ``s`` of a partition, both macros)
+     - ``clk``
+     - ``clock_enable``, a request for sub-bank ``s``
+
+In a partition, ``clock_enable`` of sub-bank ``s`` is true when the
+attention head, the move read command, the move write or the fill head is
+valid for sub-bank ``s``, granted or not. It covers ``sram_ce[s]``, which
+passes through the arbiter, and an assertion checks this.
+
+The descriptor queue reads the register file only while it holds an entry
+and has room for the read data in its head and two buffer entries, and every
+read's data is taken into the head or a buffer entry in the next cycle. The
+slot map's ``ce`` is high only for a write or for a slot read whose entry the
+decoder reports in the next cycle. Both enables are therefore already true
+only in cycles whose data is used, and they gate the macro clocks unchanged.
+
+Clock gates of the move generator
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In release 1.2 the move generator keeps release 1.1's function at its ports,
+cycle for cycle, and gates the clock of its wide registers. Each gate is a
+``kvc_clock_gate`` whose test enable is ``scan_en``. A gate's enable is true
+in every cycle in which a register behind it can change, so a flip-flop
+behind a closed gate would have loaded its own value. Every gate whose
+registers have a reset is also open while ``rst_n`` is asserted, so the first
+cycle after a reset sees the reset values. The registers keep their release
+1.1 names.
+
+Most enables come from register outputs through a few gates. The exception
+is the gate of each entry's valid bit and dependency masks, whose enable
+holds ``retire_any``, the OR of the entries' retire terms. It passes through
+the last-beat decode of ``written`` and the write hit of ``write_entry``
+before a 24-input OR. This enable is the deepest, and its timing is checked
+at the gate's clock pin, which sits ahead of the flip-flops by the tree below
+the gate.
+
+.. list-table:: Gated register groups
+   :header-rows: 1
+
+   * - unit
+     - registers
+     - gates
+     - flip-flops per gate
+     - enable
+     - workload duty
+   * - table
+     - ``tail``
+     - 1
+     - 24
+     - ``q_valid | ~rst_n``
+     - 13.5 %
+   * - table
+     - ``src[e]``, ``dst[e]``, ``eop[e]``
+     - 24
+     - 17
+     - ``(q_valid & tail[e]) | ~rst_n``
+     - 0.7 %
+   * - table
+     - ``valid[e]``, ``wait_mask[e]``, ``follow_mask[e]``
+     - 24
+     - 49
+     - ``(q_valid & tail[e]) | retire_any | clear_q | ~rst_n``
+     - 14.8 %
+   * - table
+     - ``written[e]``, ``issued[e]``
+     - 24
+     - 16
+     - ``(q_valid & tail[e]) | issue[e] | (write_hit[e] != 0)``
+     - 5.8 %
+   * - scheduler
+     - ``eligible_q``, ``pair_ready_q``, ``forced_q``, ``chosen_q``
+     - 1
+     - 80
+     - a valid move entry, or any of the four nonzero, or ``~rst_n``
+     - 35.9 %
+   * - scheduler
+     - ``pair_write``
+     - 1
+     - 16
+     - ``(write_valid != 0) | (pair_write != 0) | ~rst_n``
+     - 31.7 %
+   * - scheduler
+     - ``pair_left[p]``
+     - 16
+     - 8
+     - the pair's load (``load_move`` and its banks) ``| pair_write[p] | ~rst_n``
+     - 4.9 %
+   * - matching
+     - ``ahead``
+     - 1
+     - 276
+     - ``step_q | ~rst_n``
+     - 18.8 %
+   * - in flight
+     - ``stage[0][s]``
+     - 4
+     - 26
+     - ``new_valid[s] | refused[s] | (stage[0][s] != 0)``
+     - 24.1 %
+   * - in flight
+     - ``stage[n][s]``, n = 1 to 4
+     - 16
+     - 26
+     - ``(stage[n-1][s] != 0) | (stage[n][s] != 0)``
+     - 24.1 %
+   * - in flight
+     - ``xw_src``, ``xw_slot``, ``xw_beat``, ``xw_entry``, ``write_entry``,
+       ``write_beat``, ``write_src_bank`` of destination bank d
+     - 4
+     - 26
+     - ``xw_next_valid[d]``, or either stage of fields nonzero
+     - 24.8 %
+
+In all, 116 gates cover 3,116 of the move generator's 3,336 flip-flops. The
+duty is the share of cycles with the enable true in the top testbench's
+workload test.
+
+Three enables need a note.
+
+* A mask bit that is set at an entry's load, in the cycle in which that
+  older entry retires, is cleared one cycle later through ``valid``.
+  ``clear_q`` is a register of ``retire_any | ~rst_n``, so the gate stays
+  open for that cycle and for the first cycle after a reset.
+* ``ahead`` holds the compares of the permutations' scores, taken one cycle
+  after the pair counts. A pair's weight can change only when its count
+  gains a load of 8, or loses a written beat from a count of 0 or 1
+  modulo 8. ``step_q`` registers that condition over the 16 pairs, so the
+  compares load only in the cycle after such a step, or after a reset.
+* The command stages and the write fields are zero while empty, because a
+  stage that holds no command loads zero. Their enables test the stage's own
+  value and the value that it loads, so the gates need no reset term, and a
+  short reset leaves no stale command at ``mv_slot``, ``mv_beat`` or
+  ``mv_age``.
+
+The following registers are not gated:
+
+.. list-table:: Registers without a clock gate
+   :header-rows: 1
+
+   * - registers
+     - flip-flops
+     - reason
+   * - ``head``, ``upper``
+     - 48
+     - The next head is the result of the ring search after the retires, so an
+       exact enable would be a compare on one of the deepest paths of the unit.
+   * - ``chosen_beat_q``, ``candidate_q``
+     - 120
+     - The low bit of ``chosen_beat_q`` copies the cycle parity and toggles in
+       every cycle, and the candidates follow the parity while any entry has a
+       waiting beat.
+   * - ``live``, ``refuse_q``, ``refused4``, ``xw_valid``, ``write_valid``
+     - 36
+     - These are valid bits of 4 or 5 bits a lane that change with every
+       command.
+   * - ``phase``, ``rotate``, ``load_move``, ``load_src_bank``,
+       ``load_dst_bank``, ``end_valid``, ``end_tag``, ``clear_q``, ``step_q``
+     - 16
+     - Each group is smaller than a gate pays for, or changes in every cycle.
+
+Refusals without cancels
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 removes the stale-view cancels and the drop of a new beat that
+release 1.1 kept without use. These were the ``cancelled`` bits of stages 1
+to 4, the cancel terms of stage 0 (``after_cancel``, ``after_late_cancel``,
+``after_drop``), the record of dropped beats (``drop_valid``, ``drop_slot``,
+``drop_beat``), the cancel port into the table, and the masking of
+``issue`` by the banks of a re-issue. In all, 136 flip-flops are removed.
+
+None of this logic could act. The scheduler's ``reissue_next`` is taken from
+the refusal pins a cycle before the registered refusal, with the same terms,
+so every cycle in which a re-issue leaves has no chosen entry. No new beat
+then meets a re-issue and none is dropped. A cancel needed an earlier cancel
+or drop, and reset clears both, so no beat was ever cancelled.
+
+The move generator's assertions check the same properties on what remains:
+
+.. list-table::
+   :header-rows: 1
+
+   * - assertion
+     - property
+   * - ``a_no_cancel``
+     - a refused command at stage 3 finds no chosen entry, so no beat is dropped
+   * - ``a_reissue_read``
+     - a re-issue (age not 0) at stage 3 is never refused
+   * - ``a_write_issued``
+     - a beat is written only while it is marked issued (in release 1.1,
+       ``a_cancel_unwritten``)
