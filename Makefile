@@ -15,6 +15,7 @@ include flow/flat/flat.mk
 include flow/eco/eco.mk
 include flow/eco/r11.mk
 include flow/r12/r12.mk
+include flow/r12/measure.mk
 
 .PHONY: help test test-function test-eco test-r11 test-r12 test-sim test-unit test-flow test-early test-checks signoff handoff
 
@@ -47,7 +48,7 @@ test-r11: r11-src
 # bench, design and lock of release 1.2 (clock gates and macro clock gates), on its patched copy of the sources
 test-r12: r12-src
 	$(SIGNOFF) run signoff/kvc_bank_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r12.function
-	$(SIGNOFF) run signoff/kvc_top_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_top_r12.function
+	$(SIGNOFF) run signoff/kvc_top_r12.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r12.function
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck

@@ -28,18 +28,19 @@ TOP_RTL = $(TOP_ROOT)/rtl/kvc_pkg.sv \
 # views of the partition: a copy of its abstract where it has written one, else a stand-in; the
 # copy keeps a top run apart from the partition's next build
 TOP_BANK_ABSTRACT = $(TOP_ROOT)/build/bank_flow/abstract
+TOP_BANK_GDS = $(TOP_ROOT)/build/bank_flow/orfs/results/asap7/kvc_bank/base/6_final.gds
 TOP_BANK_VIEWS ?= $(if $(wildcard $(TOP_BANK_ABSTRACT)/kvc_bank.lef),$(TOP_BUILD)/bank_views,$(TOP_BUILD)/placeholder)
 TOP_BANK_LEF = $(TOP_BANK_VIEWS)/kvc_bank.lef
 TOP_MACRO_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
                  $(TOP_BANK_VIEWS)/kvc_bank_ss.lib
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/bank_views.md5,$(wildcard $(TOP_BANK_ABSTRACT)/kvc_bank.lef \
-  $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(TOP_ROOT)/build/bank_flow/orfs/results/asap7/kvc_bank/base/6_final.gds)))
+  $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(TOP_BANK_GDS))))
 
 $(TOP_BUILD)/bank_views/kvc_bank.lef: $(TOP_BUILD)/stamps/bank_views.md5
 	mkdir -p $(dir $@)
 	cp $(TOP_BANK_ABSTRACT)/kvc_bank.lef $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(dir $@)
-	cp $(TOP_ROOT)/build/bank_flow/orfs/results/asap7/kvc_bank/base/6_final.gds $(dir $@)kvc_bank.gds
+	cp $(TOP_BANK_GDS) $(dir $@)kvc_bank.gds
 
 $(TOP_BUILD)/placeholder/kvc_bank.lef: $(TOP_ROOT)/flow/scripts/top_bank_placeholder.py $(TOP_ROOT)/rtl/kvc_bank.sv
 	cd $(TOP_ROOT) && $(PYTHON) flow/scripts/top_bank_placeholder.py --rtl rtl/kvc_bank.sv --out $(TOP_BUILD)/placeholder
@@ -82,7 +83,7 @@ endef
 # the stock flow follows neither its configuration nor the hooks: a change to either starts it afresh
 TOP_FLOW_INPUTS = $(TOP_NETLIST) $(addprefix $(TOP_ROOT)/tools/,tools.mk top_pre_grt.tcl top_post_drt.tcl) $(TOP_SDC) $(TOP_LAYOUT_SDC) $(TOP_BANK_LEF) $(addprefix $(TOP_BANK_VIEWS)/,kvc_bank_ss.lib kvc_bank_ff.lib) $(addprefix $(TOP_ROOT)/$(TOP_FLOW_DIR)/,config.mk outline.mk) \
                   $(addprefix $(TOP_ROOT)/flow/scripts/,top_floorplan.tcl top_macros.tcl top_pdn.tcl top_pdn_partitions.tcl top_post_global_place.tcl top_scan_stitch.tcl \
-                    top_final_rc.tcl scan_swap.tcl post_cts.tcl)
+                    top_final_rc.tcl scan_swap.tcl post_cts.tcl) $(TOP_EXTRA_HOOKS)
 
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/layout.md5,$(TOP_FLOW_INPUTS)))
 
