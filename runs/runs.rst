@@ -204,6 +204,51 @@ router's violations.
      - 57 tracks
      - 0
      - 54,908 cells, 47 changed (0.09%)
+   * - ``kvc_bank`` release 1.2, first trial: release 1.1's RTL, chains within clock branches (:doc:`release_1_2`)
+     - detailed route
+     - 212cd52 and the uncommitted flow of 2a2513e
+     - not read
+     - not read
+     - not read
+     - 4 tracks
+     - 0
+     - 493 hold buffers
+   * - ``kvc_top`` release 1.2, first trial (:doc:`release_1_2`)
+     - detailed route, stopped
+     - as above
+     - not read
+     - not read
+     - not read
+     - 77 tracks
+     - not run
+     - 2,797 hold buffers
+   * - ``kvc_top`` release 1.2, second trial, no gate moved (:doc:`release_1_2`)
+     - global route
+     - as above
+     - -15.1 (estimate)
+     - not read
+     - not read
+     - 70 tracks
+     - not run
+     - 3,808 hold buffers
+   * - ``kvc_bank`` release 1.2, second trial: release 1.2's RTL (:doc:`release_1_2`)
+     - routed, sign-off slack only
+     - 1683fda
+     - +102.4
+     - 0
+     - +11.7
+     - 17 tracks
+     - 0
+     - 344 hold buffers, 18.663 mW under the workload
+   * - ``kvc_top`` release 1.2, third trial (:doc:`release_1_2`)
+     - global route
+     - 2a2513e
+     - -48.8 (estimate)
+     - not read
+     - not read
+     - 30 tracks
+     - not run
+     - 2,386 hold buffers
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by

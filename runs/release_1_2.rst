@@ -1,0 +1,272 @@
+Release 1.2: power and hold-buffer recovery
+===========================================
+
+Release 1.2 keeps release 1.1's function, outline, pins and floorplan, and lays both levels out anew
+with clock gates on the registers that hold their value in most cycles, clock gates on the SRAM
+macros' clocks, the partition's scan chains kept within clock branches, and the top's registers
+that capture partition outputs clocked against the partitions' insertion delay.
+
+Measure of release 1.1
+----------------------
+
+The tables come from ``make r11-measure`` (``flow/checks/power_table.py``) on the sign-off run of
+``signoff/kvc_top_r11.toml`` and ``signoff/kvc_bank_r11_workload.toml`` of a clean ``make signoff
+SIGNOFF_FLAGS=--release`` at commit f37c972, and on the routed netlists of that run. Power is the
+sign-off's per-instance power at TT under the top bench's workload, with each partition at the
+25.886 mW that the partition draws under the same workload, and each macro's configured supply
+current (2.5 mW for each ``fakeram_256x128``, 1 mW for each top macro) added to its library power,
+as the sign-off's ``power_mw`` adds it. Combinational cells without a unit prefix are given to the
+unit of the registers that their outputs reach; cells that reach several units are shared, and
+cells that reach only partition inputs or output ports stand apart.
+
+.. list-table:: Release 1.1 power by kind of cell (mW)
+   :header-rows: 1
+
+   * - kind
+     - top's own
+     - partition, each
+   * - flip-flops
+     - 9.518 (13,260)
+     - 1.869 (5,891)
+   * - clock tree
+     - 4.039
+     - 0.712
+   * - clock gates
+     - 0.014
+     - 0.008
+   * - hold buffers
+     - 0.369
+     - 0.125
+   * - macros, library power and configured current
+     - 10.331
+     - 21.375
+   * - logic
+     - 10.062
+     - 1.797
+   * - total
+     - 34.332
+     - 25.886
+
+The total is 137.876 mW (34.332 mW of the top's own and 4 x 25.886 mW of partitions). The macros'
+library power is almost all clock-pin power: every ``fakeram_256x128``, ``fakeram7_256x32`` and
+each clock of ``fakeregfile_128x64`` draws 1.345 pJ on each clock edge whatever its enables, so
+the four SRAMs of a partition draw 10.7 mW of library power and the descriptor queue's register
+file 5.4 mW, even in cycles with no access.
+
+.. list-table:: Release 1.1 power of the top's units (mW)
+   :header-rows: 1
+
+   * - unit
+     - flip-flops
+     - flip-flops
+     - clock tree
+     - macros
+     - logic
+     - total
+   * - move generator
+     - 3,451
+     - 4.291
+     - 1.323
+     -
+     - 0.467
+     - 6.090
+   * - descriptor queue
+     - 162
+     - 0.194
+     - 0.050
+     - 6.510
+     - 0.010
+     - 6.767
+   * - slot map
+     - 0
+     -
+     - 0.020
+     - 3.820
+     - 0.025
+     - 3.866
+   * - fill input
+     - 1,746
+     - 1.187
+     - 0.231
+     -
+     - 1.068
+     - 2.727
+   * - crossbar
+     - 1,152
+     - 0.453
+     - 0.142
+     -
+     - 0.693
+     - 1.350
+   * - free map
+     - 830
+     - 0.968
+     - 0.210
+     -
+     - 0.018
+     - 1.196
+   * - attention lanes (four)
+     - 4,788
+     - 0.986
+     - 0.200
+     -
+     - 2.105
+     - 3.353
+   * - packet decoder
+     - 409
+     - 0.570
+     - 0
+     -
+     - 0.250
+     - 0.822
+   * - destination map
+     - 256
+     - 0.310
+     - 0.044
+     -
+     - 0.006
+     - 0.361
+   * - remap
+     - 258
+     - 0.306
+     - 0
+     -
+     - 0.011
+     - 0.318
+   * - report
+     - 173
+     - 0.209
+     - 0
+     -
+     - 0.013
+     - 0.222
+   * - logic into partition inputs
+     -
+     -
+     - 0.030
+     -
+     - 4.869
+     - 4.901
+
+The ungated units' flip-flops draw about 1.2 uW each, nearly all of it at their clock pins, while
+the gated attention lanes draw about 0.2 uW a flip-flop.
+
+.. list-table:: Release 1.1 hold buffers by the endpoint they serve
+   :header-rows: 1
+
+   * - endpoint
+     - partition, each
+     - top
+   * - scan link (a flip-flop's QN to the next one's SI)
+     - 3,158
+     - 432
+   * - flip-flop data from a partition output
+     -
+     - 963 (crossbar input registers of u_bank2 and u_bank3)
+   * - flip-flop data from input ports
+     - 192
+     - 512 (mostly the fill input)
+   * - flip-flop data from logic
+     -
+     - 381 (mostly lane 2's return slice)
+   * - flip-flop data from a flip-flop
+     -
+     - 36
+   * - macro inputs
+     - 111
+     - 170
+   * - other
+     - 1
+     - 82
+   * - total
+     - 3,462
+     - 2,576
+
+Of the partition's scan links, 2,516 join flip-flops of the return skid buffer and 477 those of
+the fill buffer: the partition's stitch ordered flip-flops by place alone and stepped from one
+clock gate's branch to another's. The crossbar's 963 buffers serve the east arm, whose crossbar
+input registers were clocked after the partitions' move output registers.
+
+Change
+------
+
+The RTL change is three patches in ``eco/r1.2`` after release 1.1's (specification, Clock gating):
+116 clock gates over 3,116 of the move generator's flip-flops, gates on the free map, packet decoder,
+destination map, remap, report and fill input, a gate on each SRAM macro's clock, and the removal of
+the move generator's cancel and drop logic, which release 1.1 left unable to act. The locked benches
+pass unchanged with release 1.1's figures (``path16_cycles`` 32, ``att_read_cycles`` 7,
+``fill_cycles_per_beat`` 1.00, ``starved_path_cycles`` 281, ``held_fill_cycles`` 46,
+``move_wait_cycles`` 6, ``fill_wait_cycles`` 4).
+
+Trial layouts
+-------------
+
+Each trial below ran at 8 threads, which the final run does not use, so its figures are not those
+of a release run.
+
+The first partition (release 1.1's RTL, the scan chains kept within clock branches) held 493 hold
+buffers against release 1.1's 3,462, and global route left 4 tracks of overflow on 3 gcell edges
+of M6 along the partition's south edge under the first sub-bank's macros (release 1.1: 5).
+
+The first top on it, with every gate whose registers capture a partition output moved up the tree
+by the shift that the placement's estimate allowed for setup, held 1,272 hold buffers after the
+tree and 1,525 more at global route, with 77 tracks of overflow. Moving the crossbar's and the
+lanes' gates earlier took the hold slack of the paths that leave those registers: the repair after
+the tree put its buffers on the crossbar's outputs into the partitions. The run was stopped before
+detailed routing. The step now moves a gate only by what the paths into its registers need, planned
+as 45 ps at FF from release 1.1's routed top, and never by more than the hold slack of the paths
+that leave them (scan links aside) less the repair's margin.
+
+The second top, with no gate moved (the placement's estimate gave every crossbar gate hold slack
+into its registers), held 872 hold buffers after the tree and 2,936 more at global route, 2,084 of
+them on the partitions' move data into the crossbar's input registers, with 70 tracks of overflow:
+the estimate at placement reads that hold far better than global route does, so the shift is now
+planned from the routed top rather than from the estimate.
+
+The second partition (all of release 1.2's RTL) routed with no violation and held 344 hold buffers
+(103 after the tree, 241 at global route), with 17 tracks of overflow on 17 gcell edges at global
+route. The sign-off's slack check on it passed (setup +102.4 ps at SS, hold +11.7 ps at FF), and its
+power under the top bench's workload is 18.663 mW against release 1.1's 25.886 mW
+(``signoff/kvc_bank_r12_workload.toml``, power only).
+
+The third top (all of release 1.2's RTL on the second partition, gates moved by the planned shift)
+moved the crossbar gates of u_bank1 to u_bank3 up the tree by 29, 24 and 20 ps at FF (the tree's
+next level up would have taken more than the 90 ps allowed at SS), and left the lanes' gates, whose
+paths out had no room. It held 1,150 hold buffers after the tree and 1,236 at global route, 2,386
+in all against release 1.1's 2,576, with 30 tracks of overflow on 29 gcell edges and the flow's
+estimate of setup at global route -48.8 ps (release 1.1's top: -37.7 ps at the same stage, +11.5 ps
+at sign-off). Traced at global route, the buffers serve:
+
+.. list-table:: Hold buffers of the third top at global route
+   :header-rows: 1
+
+   * - endpoint
+     - buffers
+   * - fill input's entry registers, from the fill data ports
+     - 775
+   * - crossbar input registers, from the partitions' move data
+     - 264 (2,084 in the second top, 963 in release 1.1)
+   * - scan links inside the move generator
+     - 308
+   * - descriptor queue's write data registers
+     - 197
+   * - return slices' scan links
+     - 75
+   * - other
+     - 767
+
+The fill input's entry registers now sit on gated branches that the tree clocks later than the
+mean arrival, against which the fill ports' delays are given; they need the same move up the tree
+as the crossbar's registers, for registers that capture input ports. The move generator's 116 new
+branches add scan links between branches that the top's stitch, which keeps a branch together
+only within a strip, does not avoid. Neither was tried in this session; the run was stopped at
+global route.
+
+Not run
+-------
+
+No layout of release 1.2 has reached a release run: neither level has been signed off, flat timing,
+the scan flush, the four-state check and the LEF compare have not run on release 1.2's routed
+layouts, and the design review of the change has not been held. The top's power under the
+workload was not measured; with each partition at 18.663 mW the partitions alone draw 28.9 mW less
+than in release 1.1, against the 6.9 mW that the target asks for.

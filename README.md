@@ -140,6 +140,37 @@ Open:
   are estimates; the sign-off DRC runs on a sample of the top's windows.
 
 
+## Release 1.2: in progress, not signed off
+
+Release 1.2 recovers power and hold buffers in a new layout of release 1.1's
+function with the same outline, pins and floorplan. Its RTL is in
+`eco/r1.2` (clock gates on the registers that hold their value in most
+cycles and on every SRAM macro's clock, and the move generator's cancel and
+drop logic removed; specification, Clock gating), and the locked benches of
+release 1.1 pass on it unchanged with release 1.1's figures. `make
+r12-bank-abstract` and `make r12-top-route` lay both levels out with the
+frozen flows on its sources; `signoff/kvc_bank_r12.toml` and
+`signoff/kvc_top_r12.toml` are its sign-off configurations, with release
+1.1's bench figures and the power target of 131.0 mW as goals. `make
+r11-measure` and `make r12-measure` give power by unit and kind of cell and
+hold buffers by endpoint (`runs/release_1_2.rst`).
+
+What stands, from trial layouts at 8 threads (not release runs): the
+partition with the scan chains kept within clock branches holds 344 hold
+buffers (release 1.1: 3,462), meets the sign-off's slack check (setup
++102.4 ps, hold +11.7 ps) and draws 18.663 mW under the top bench's
+workload (25.886 mW), so the partitions alone draw 28.9 mW less. Open for
+release 1.2: global-route overflow at both levels (partition 17 tracks, top
+30), the top's hold buffers (2,386 at global route against the target of
+under 1,400; the fill input's entry registers take 775), the top's setup
+(the flow's estimate at global route -48.8 ps), the top's power and IR drop
+not measured, no level signed off, flat timing, scan flush, four-state
+check and LEF compare not run on its layouts, the design review of the
+change not held, the two top mutants of release 1.1 and the partition's
+two not yet covered by new tests, and `make signoff`, CI's flow stage and
+`make handoff` still on release 1.1. The partition's stitch script repeats
+most of the frozen one, which stays as it was for the frozen layouts.
+
 ## Building and testing
 
 The sign-off command `signoff` must be installed; it judges every level
@@ -151,7 +182,7 @@ its SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts in
 
 | command | what it does |
 | --- | --- |
-| `make test` | the CI checks: bench, design, coverage and mutants at both levels, of release 1.0 (`make test-eco`) and of release 1.1 (`make test-r11`); the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
+| `make test` | the CI checks: bench, design, coverage and mutants at both levels, of release 1.0 (`make test-eco`), of release 1.1 (`make test-r11`) and of release 1.2 (`make test-r12`: the partition with coverage and mutants, the top's bench); the bench in the second simulator and the four-state check after reset; reference model and check tests; the partition through placement with its equivalence check; early sign-off at both levels; the partition's floorplan check |
 | `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases), `signoff run` on release 1.1's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the share of changed cells at each level and the probe of the partitions' beat commands; outside CI, about 1 h 3 min at 4 threads on the machine of the release run (the time depends on the machine); `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1.0` | the same layouts, and the sign-off of the frozen design and of release 1.0 with their checks, as released |
 | `make r11-bank`, `make r11-top` | release 1.1's change on release 1.0's routed partition and top (patches in `eco/r1.1/`, the top's edit in `flow/scripts/r11_top_netlist.py`) |
