@@ -262,6 +262,12 @@ branches add scan links between branches that the top's stitch, which keeps a br
 only within a strip, does not avoid. Neither was tried in this session; the run was stopped at
 global route.
 
+A fourth top counted the registers that read input ports with those that read partition outputs.
+It moved no further gate and gave the third's figures: the fill input's four entry gates had
+hold slack into their registers of -24 to -31 ps at the placement's estimate, but only 10 to 27 ps
+of hold slack on the paths that leave them and 15 to 64 ps of setup slack, so no net up the tree
+was within the room. Those registers are tight on both sides, and the move alone cannot serve them.
+
 Not run
 -------
 

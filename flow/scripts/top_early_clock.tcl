@@ -66,6 +66,8 @@ proc gated_registers {gate} {
   return $registers
 }
 
+# a register reads a partition pin or an input port through buffers and inverters alone; input ports
+# count as partition outputs, since their delays are given against the mean arrival of the registers
 proc reads_partition {register} {
   set net [[$register findITerm D] getNet]
   for {set step 0} {$step < 6 && $net ne "NULL"} {incr step} {
@@ -76,7 +78,7 @@ proc reads_partition {register} {
       }
     }
     if {$driver eq "NULL"} {
-      return 0
+      return [expr {[llength [$net getBTerms]] > 0 && [$net getSigType] eq "SIGNAL"}]
     }
     set inst [$driver getInst]
     set master [[$inst getMaster] getName]
