@@ -33,7 +33,8 @@
     "inc": [],
     "plusargs": [
       "+seed=1",
-      "+seed=2"
+      "+seed=2",
+      "+seed=3"
     ]
   },
   "spec": "doc/spec.rst",

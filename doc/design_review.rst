@@ -481,6 +481,82 @@ the first.
        without an attention read is granted again in every case.
      - Partition bench: every cycle against the grant equations, each row
        of the table met
+   * - R33
+     - minor
+     - The move generator's score compare (``kvc_move_match``) stuck at 1, so
+       the lowest complete permutation in lexicographic order is always
+       taken. A test can see this only as timing. Two queued paths on fixed
+       bank permutations, for every ordered pair of the 24 permutations,
+       moved the gap between their free reports by at most 3 cycles (none
+       of 384 cases at 6 and 8 slots, 18 of 552 at 10 and 12). A single
+       accept of 4 to 15 moves from random source banks finished at most 2
+       cycles apart (150 cases). Of 300 random pairs of paths, each run at
+       three wavefront phases, one finished later at all three phases, by 3
+       to 14 cycles, while the phase alone moved the real design's finish
+       by up to 24 cycles (64 to 88). A bound that separates them would be
+       a measured figure of the design, not one that the specification
+       gives. The compare barely reaches the ports, because a complete
+       permutation keeps every bank busy whichever one is chosen, and the
+       table is loaded one descriptor a cycle, so an older path has mostly
+       issued before a younger one can compete with it.
+     - None in the design. The rule needs a check on the choice itself: a
+       unit bench of the matcher against the specification's rule (classes
+       of beats left, ties to the lowest permutation), or a probe of the
+       scheduler's match beside the top bench.
+     - Open. No top bench run catches it.
+   * - R34
+     - moderate
+     - ``mark_older`` stuck at 1 where a fill record is charged
+       (``kvc_fill_input``) marks fills that have left the fill queue as
+       older than the accept in decode. With every record marked, an accept
+       that waits for an older fill of slot 199 beat 3, itself held by the
+       move into that beat, also waits for the 64 younger fills of bank 0
+       that stream in behind it, and releases ``pkt_in`` 66 cycles after
+       the earlier accept's free report instead of 2. The mutant drawn by
+       the sign-off marks record 1 of one bank only. Its wait then ends at
+       the first cycle in which that record is empty, so it adds 2 or 3
+       cycles for banks 0 and 3 and none for banks 1 and 2, and the drawn
+       mutant still survives.
+     - None in the design. The bench gains the case: accepts of 4 and 12
+       moves with 40 younger fills behind them release ``pkt_in`` by L + 5 +
+       n (at least L + 8), and the accept behind an older fill waits no
+       longer with 64 younger fills of any one bank than with none. To
+       catch a single record, a younger fill must sit in that record when
+       the older fill is written, for example held in the bank by move
+       writes into it.
+     - Top bench ``+test=hazards`` (younger fills, after the hazard
+       cases); the drawn single-record mutant is open
+   * - R35
+     - minor
+     - ``err_slot[4]`` of the partition stuck at 1 while no error is
+       flagged. The value held between reports changes from the last
+       error's slot (0 after reset) to one with bit 4 set. No port of
+       ``kvc_top`` shows it, because the report encoder takes a bank's
+       slot only in the cycle its ``err_valid`` is high, and the mutant
+       leaves that cycle unchanged. The partition bench catches it at its
+       pins in every seed: first at edge 9, the first edge out of reset
+       (``err_slot`` 16), then at edge 10 (slot 16, expected 0).
+     - None in the design. The partition bench now also judges the first
+       edge out of reset, and writes 10 parity errors on slots that differ
+       in bit 4 (16, 15, 47, 48, 31, 32, 63, 0, 20, 43), back to back and
+       apart, so each report is judged in its cycle and while it is held.
+     - Partition bench seeds 1 to 3
+   * - R36
+     - minor
+     - The reset of ``data_move_q`` removed. Taken as a flop that keeps
+       loading through reset, it loads a move read of the last cycle
+       before the reset, so ``mvo_data`` reloads during the reset.
+       Taken as a flop that holds through reset, it also raises
+       ``mvo_valid`` at the first edge out of reset with no move read
+       granted. No port of ``kvc_top`` shows either, because ``mvo_valid``
+       only enables the crossbar's input register and the top's own
+       in-flight pipeline, which reset empties, decides every write. The
+       partition bench catches both forms in every seed (``mvo_data
+       changed without mvo_valid`` during the resets of the shift in place,
+       near edge 7200).
+     - None in the design. The partition bench now also judges the first
+       edge out of reset, where the held form shows ``mvo_valid`` 1.
+     - Partition bench seeds 1 to 3
 
 Checked and found sound: once a beat command has left the top nothing
 withdraws it, because stages 1 to 4 of the in-flight pipeline only shift

@@ -166,8 +166,9 @@ under 1,400; the fill input's entry registers take 775), the top's setup
 (the flow's estimate at global route -48.8 ps), the top's power and IR drop
 not measured, no level signed off, flat timing, scan flush, four-state
 check and LEF compare not run on its layouts, the design review of the
-change not held, the two top mutants of release 1.1 and the partition's
-two not yet covered by new tests, and `make signoff`, CI's flow stage and
+change not held, the score-compare mutant in the move generator and the single-record form
+of `mark_older` in the fill input (review R33 and R34; the partition's two
+mutants are caught by its own bench, R35 and R36), and `make signoff`, CI's flow stage and
 `make handoff` still on release 1.1. The partition's stitch script repeats
 most of the frozen one, which stays as it was for the frozen layouts.
 
