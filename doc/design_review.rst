@@ -582,3 +582,72 @@ a new shift, gave correct contents; the new flops are cleared by reset or
 read only under a count that reset clears; the read with nothing else
 running stays at 7 cycles; fills without moves hold the head of the
 request buffer one cycle at most.
+
+Review of the clock gating
+--------------------------
+
+Release 1.2 (specification, Clock gating) was reviewed on its RTL before its
+layout, against release 1.1's RTL and the specification, together with the
+two late changes of release 1.1 named above. Every gated group was read
+against its release 1.1 load condition, and both releases ran side by side
+in the simulator on the same inputs, with every output port and every
+partition pin compared in every cycle: the 12 top bench runs and four more
+random seeds, about 180,000 cycles. Directed benches covered the partition
+cases and the switches between scan shift and mission mode. No case gave
+release 1.2 a value that release 1.1 did not give. The one finding is a
+fault of the top bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 36 28 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R37
+     - minor
+     - Random traffic of the top bench can end with the first word of an
+       accept and nothing after it (``random_junk``, kind 3). The decoder
+       then stays in ``ACCEPT_MASK`` with ``hold_valid`` high, as the
+       interface specifies, so reads in that window wait for a first word
+       that the bench never sends, and ``drain`` waits on its partial frame.
+       In the simulator, ``+test=random +seed=3`` sends its last word, the
+       first word ``1e655df000000000``, at cycle 5735, lanes 0 to 2 stop
+       returning by cycle 5752, and the run fails at cycle 25740 with reads
+       outstanding. Release 1.1 fails the same way. The frozen design passes
+       because the traffic drawn depends on the design's timing, and the
+       sign-off's simulator draws other numbers.
+     - None in the design. The drain sends a configuration read when a
+       partial packet is held and no word is queued, which ends the accept
+       with its framing report (release 1.2's bench patch
+       ``bench_top_drain.patch``).
+     - Top bench ``+test=random +seed=3`` in the simulator fails before the
+       patch and passes after it. ``make test-r12`` runs every top bench run
+       of release 1.2 in the simulator as well.
+
+Checked and found sound: each gate's enable covers its registers' load
+condition, or closes only in cycles where the registers would load their own
+value (command stages and write fields load zero over zero, ``wait_mask``
+and ``follow_mask`` lose a retired bit in the ``clear_q`` cycle, ``ahead``
+reloads in the ``step_q`` cycle); every gated group with a reset has
+``~rst_n`` in its enable, and ``clear_q`` and ``step_q`` open their gates in
+the first cycle out of reset (``+test=resets`` and ``+test=reset_random``
+side by side, and the four-state check of the RTL at both levels); every
+gate takes ``scan_en``, and a random bench that raised ``scan_en`` for 40 to
+130 cycles in mid-traffic and then reset showed no difference at any
+control output on three seeds; a macro's read data is taken in the cycle
+after an edge with its enable high, and 4,126 cycles in which banks 0 and 1
+took read data under a closed sub-bank clock matched release 1.1; with a
+re-issue, an urgent fill head and an attention read on sub-bank 0 in one
+cycle the re-issue is granted, the fill is written in the next cycle and the
+attention read waits (directed partition bench, ``sram_ce`` within the
+sub-bank's clock enable in every cycle); the skid buffer filled all 12
+entries with no attention grant while full; the removed cancel and drop
+logic could not act in release 1.1, because a refusal in cycle c follows a
+re-issue decision in c - 1 that cleared ``chosen_q``, and every cancel needs
+an earlier cancel or drop, which reset clears (read, and release 1.1's
+``a_no_cancel`` held in every run). The enables' timing at the gates' clock
+pins was read, not timed; the scan flush and gate-level runs were left to
+the layout.
