@@ -24,7 +24,8 @@ help:
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make bank-place  kvc_bank through placement"
 	@echo "make top-place   kvc_top through placement"
-	@echo "make signoff     every level of every release from its sources to GDS, and the sign-off of release 1.1"
+	@echo "make signoff     every level of every release from its sources to GDS, and the sign-off of release 1.2"
+	@echo "make signoff-1.1 the same layouts, and the sign-off of release 1.1"
 	@echo "make signoff-1.0 the same layouts, and the sign-off of the frozen design and of release 1.0"
 	@echo "make handoff     the hand-off views of both levels in build/handoff"
 
@@ -49,6 +50,7 @@ test-r11: r11-src
 test-r12: r12-src
 	$(SIGNOFF) run signoff/kvc_bank_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r12.function
 	$(SIGNOFF) run signoff/kvc_top_r12.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r12.function
+	$(BENCH_SIM) --design designs/kvc_top_r12.json --out $(BUILD)/ci/bench_sim_r12
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck
@@ -57,9 +59,9 @@ test-sim: xcheck
 test-unit:
 	$(PYTHON) -m pytest -q tests
 
-test-flow: bank-place bank-equivalence
+test-flow: bank-place bank-equivalence r12-bank-equivalence
 
-test-early: bank-early top-early
+test-early: bank-early top-early r12-bank-early r12-top-early
 
 test-checks: bank-check
 
@@ -73,12 +75,16 @@ SIGNOFF_ECO_CHECKS = flat-timing-eco scan-flush-eco bank-eco-check eco-probe
 SIGNOFF_R11_CHECKS = flat-timing-r11 scan-flush-r11 xcheck-r11 r11-routed-check targets-check-r11 \
   r11-bank-check r11-top-check r11-probe r11-bank-power
 
+SIGNOFF_R12_CHECKS = flat-timing-r12 scan-flush-r12 xcheck-r12 r12-routed-check r12-lef-check targets-check-r12 \
+  r12-probe r12-bank-power
+
 # after a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record, then commit
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 # the layouts of every release: the frozen design, release 1.0's change on its routed partition and the
-# top judged again with it, and release 1.1's change on both of release 1.0's routed databases
+# top judged again with it, release 1.1's change on both of release 1.0's routed databases, and release
+# 1.2 laid out anew at both levels
 .PHONY: layouts
 layouts:
 	$(MAKE) --no-print-directory bank-abstract
@@ -86,30 +92,36 @@ layouts:
 	$(MAKE) --no-print-directory bank-eco-abstract
 	$(MAKE) --no-print-directory top-eco
 	$(MAKE) --no-print-directory r11-bank-abstract
-	$(MAKE) --no-print-directory r11-top
+	$(MAKE) --no-print-directory r11-top-abstract
+	$(MAKE) --no-print-directory r12-bank-abstract
+	$(MAKE) --no-print-directory r12-top-abstract
 
-# the sign-off of the current release, 1.1
-signoff: layouts
+# the sign-off command on configurations $(1), then the project's checks $(2); every one runs, and any
+# failure fails the target
+define signoff_runs
 	status=0; \
-	$(SIGNOFF) run signoff/kvc_bank_r11.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/kvc_top_r11.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_R11_CHECKS); do \
+	for config in $(1); do \
+	  $(SIGNOFF) run signoff/$$config.toml $(SIGNOFF_FLAGS) || status=1; \
+	done; \
+	for check in $(2); do \
 	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
 	done; \
 	exit $$status
+endef
+
+# the sign-off of the current release, 1.2
+signoff: layouts
+	$(call signoff_runs,kvc_bank_r12 kvc_top_r12,$(SIGNOFF_R12_CHECKS))
+
+# the sign-off of release 1.1, whose configurations stay as they were released
+.PHONY: signoff-1.1
+signoff-1.1: layouts
+	$(call signoff_runs,kvc_bank_r11 kvc_top_r11,$(SIGNOFF_R11_CHECKS))
 
 # the sign-off of the frozen design and of release 1.0, whose configurations stay as they were released
 .PHONY: signoff-1.0
 signoff-1.0: layouts
-	status=0; \
-	$(SIGNOFF) run signoff/kvc_bank.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/kvc_top.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/kvc_bank_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	$(SIGNOFF) run signoff/kvc_top_eco.toml $(SIGNOFF_FLAGS) || status=1; \
-	for check in $(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "$$check failed"; status=1; }; \
-	done; \
-	exit $$status
+	$(call signoff_runs,kvc_bank kvc_top kvc_bank_eco kvc_top_eco,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS))
 
 # hand-off views of both levels: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for
 # each corner, the constraints of each mode and the partition's port budgets, with a MANIFEST of every
@@ -124,12 +136,20 @@ TOP_HANDOFF_RESULTS ?= $(TOP_RESULTS)
 TOP_HANDOFF_ABSTRACT ?= $(TOP_ABSTRACT)
 
 .PHONY: handoff-pack
-# the hand-off of the current release, 1.1: both changed levels, their databases and the change's scripts
-# and patches
+# the hand-off of the current release, 1.2: both levels as laid out anew, and the release's RTL patches
 handoff:
+	$(MAKE) --no-print-directory r12-top-abstract
+	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(R12_BANK_RESULTS) \
+	  BANK_HANDOFF_ABSTRACT=$(R12_BANK_ABSTRACT) TOP_HANDOFF_RESULTS=$(R12_TOP_RESULTS) \
+	  TOP_HANDOFF_ABSTRACT=$(R12_TOP_ABSTRACT) HANDOFF_R12=1
+
+# the hand-off of release 1.1: both changed levels, their databases and the change's scripts and patches
+.PHONY: handoff-1.1
+handoff-1.1:
 	$(MAKE) --no-print-directory r11-top-abstract
 	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(R11_RESULTS) BANK_HANDOFF_ABSTRACT=$(R11_ABSTRACT) \
-	  TOP_HANDOFF_RESULTS=$(R11_TOP_RESULTS) TOP_HANDOFF_ABSTRACT=$(R11_TOP_ABSTRACT) HANDOFF_R11=1
+	  TOP_HANDOFF_RESULTS=$(R11_TOP_RESULTS) TOP_HANDOFF_ABSTRACT=$(R11_TOP_ABSTRACT) HANDOFF=$(BUILD)/handoff_r11 \
+	  HANDOFF_R11=1
 
 # the hand-off of the frozen design
 .PHONY: handoff-frozen
@@ -197,6 +217,12 @@ handoff-pack:
 	  $(call handoff_put,eco/r11_top_netlist.py,flow/scripts/r11_top_netlist.py,release 1.1's edit of the top's netlist) && \
 	  $(call handoff_put,eco/rtl.patch,eco/rtl.patch,release 1.0's change to the RTL) && \
 	  $(call handoff_put,eco/rtl_r11.patch,eco/r1.1/rtl.patch,release 1.1's change to the RTL after release 1.0's))
+	$(if $(HANDOFF_R12),mkdir -p $(HANDOFF)/rtl_patches && \
+	  $(call handoff_put,rtl_patches/rtl.patch,eco/rtl.patch,release 1.0's change to the RTL) && \
+	  $(call handoff_put,rtl_patches/rtl_r11.patch,eco/r1.1/rtl.patch,release 1.1's change after release 1.0's) && \
+	  $(call handoff_put,rtl_patches/rtl_r12.patch,eco/r1.2/rtl.patch,release 1.2's change after release 1.1's) && \
+	  $(call handoff_put,rtl_patches/rtl_r12_move.patch,eco/r1.2/rtl_move.patch,release 1.2's move generator gates) && \
+	  $(call handoff_put,rtl_patches/rtl_r12_units.patch,eco/r1.2/rtl_units.patch,release 1.2's unit gates))
 	{ printf 'packed at commit %s%s\n' $$(git rev-parse --short HEAD) "$$(git diff --quiet HEAD || echo ', with changes not committed')"; \
 	  printf 'file\tmd5\tbuilt by\tfrom\n'; \
 	  while IFS=$$'\t' read -r file how source; do \

@@ -40,11 +40,12 @@ $(BANK_NETLIST): $(BANK_BUILD)/stamps/synth.md5
 	grep -E "FLOW-04[0-2]" $(BANK_SYNTH)/synth.log
 
 # layout through the stock flow; its synthesis step is skipped (-o) in favour of the netlist above
+BANK_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R
 BANK_WORK = $(BANK_BUILD)/orfs
 BANK_RESULTS = $(BANK_WORK)/results/asap7/kvc_bank/base
 BANK_ORFS = cd $(BANK_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(BANK_ROOT)/$(BANK_FLOW_DIR)/config.mk WORK_HOME=$(BANK_WORK) $(PNR_FLOW_VARS) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R" \
+  DONT_USE_CELLS="$(BANK_DONT_USE)" \
   -o $(BANK_RESULTS)/1_2_yosys.v -o $(BANK_RESULTS)/1_2_yosys.sdc
 BANK_DEF_RUN = $(PNR_RUN) $(BANK_ROOT)/flow/scripts/bank_write_def.tcl
 

@@ -64,13 +64,14 @@ $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.md5
 	grep -E "FLOW-04[0-2]" $(TOP_SYNTH)/synth.log
 
 # layout through the stock flow, from the netlist above
+TOP_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R
 TOP_WORK = $(TOP_BUILD)/orfs
 TOP_RESULTS = $(TOP_WORK)/results/asap7/kvc_top/base
 TOP_LOGS = $(TOP_WORK)/logs/asap7/kvc_top/base
 TOP_ORFS = cd $(TOP_ROOT) && $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(TOP_ROOT)/$(TOP_FLOW_DIR)/config.mk WORK_HOME=$(TOP_WORK) $(TOP_PNR_FLOW_VARS) \
   TOP_BANK_VIEWS=$(TOP_BANK_VIEWS) \
-  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_R" \
+  DONT_USE_CELLS="$(TOP_DONT_USE)" \
   -o $(TOP_RESULTS)/1_2_yosys.v -o $(TOP_RESULTS)/1_2_yosys.sdc
 
 define top_defs
@@ -132,9 +133,12 @@ top-check:
 TOP_EARLY_INPUT ?= $(firstword $(wildcard $(TOP_RESULTS)/3_place.def) $(TOP_NETLIST))
 
 .PHONY: top-early
+TOP_EARLY_CONFIG ?= signoff/kvc_top.toml
+TOP_EARLY_OUT ?= build/top_flow/early
+
 top-early: $(TOP_NETLIST)
-	cd $(TOP_ROOT) && $(SIGNOFF) run signoff/kvc_top.toml -D bank_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_BANK_VIEWS)) \
-	  --early $(TOP_EARLY_INPUT) --out build/top_flow/early
+	cd $(TOP_ROOT) && $(SIGNOFF) run $(TOP_EARLY_CONFIG) -D bank_views=$(patsubst $(TOP_ROOT)/%,%,$(TOP_BANK_VIEWS)) \
+	  --early $(TOP_EARLY_INPUT) --out $(TOP_EARLY_OUT)
 
 # tree, global route, detailed route and the final database with its GDS
 .PHONY: top-cts top-grt top-route

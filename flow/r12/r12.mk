@@ -5,6 +5,8 @@ R12_BUILD = $(abspath $(or $(BUILD),$(R12_ROOT)/build))/r12
 R12_PATCH_DIR ?= $(R12_ROOT)/eco/r1.2
 R12_PATCHES = $(sort $(wildcard $(R12_PATCH_DIR)/*.patch))
 R12_SRC = $(R12_BUILD)/src
+R12_LAYOUT_SETTINGS = $(R12_ROOT)/flow/r12/layout.mk
+include $(R12_LAYOUT_SETTINGS)
 
 $(eval $(call content_stamp,$(R12_BUILD)/stamps/src.md5,$(R12_PATCHES) $(R11_SRC)/patched.md5))
 
@@ -32,12 +34,20 @@ R12_BANK_ABSTRACT = $(R12_BANK_BUILD)/abstract
 
 # the partition's chains keep each clock branch's flops together
 R12_BANK_STITCH = $(R12_ROOT)/flow/scripts/bank_scan_stitch_branches.tcl
+R12_BANK_FOOT = $(R12_ROOT)/flow/scripts/bank_channel_foot.tcl
 R12_BANK_VARS = BANK_BUILD=$(R12_BANK_BUILD) BANK_RTL="$(R12_BANK_RTL)" POST_GLOBAL_PLACE_TCL=$(R12_BANK_STITCH) \
-  BANK_HOOKS="$(filter-out %/bank_scan_stitch.tcl,$(BANK_HOOKS)) $(R12_BANK_STITCH)"
+  POST_PDN_TCL=$(R12_BANK_FOOT) BANK_CHANNEL_FOOT=$(R12_BANK_CHANNEL_FOOT) BANK_DONT_USE="$(R12_DONT_USE)" \
+  BUFFER_PORTS_ARGS="-buffer_cell $(R12_BANK_PORT_BUFFER)" \
+  BANK_HOOKS="$(filter-out %/bank_scan_stitch.tcl,$(BANK_HOOKS)) $(R12_BANK_STITCH) $(R12_BANK_FOOT) $(R12_LAYOUT_SETTINGS)"
 
-.PHONY: r12-bank-synth r12-bank-place r12-bank-grt r12-bank-abstract
-r12-bank-synth r12-bank-place r12-bank-grt r12-bank-abstract: r12-bank-%: r12-src
+.PHONY: r12-bank-synth r12-bank-place r12-bank-grt r12-bank-route r12-bank-abstract
+r12-bank-synth r12-bank-place r12-bank-grt r12-bank-route: r12-bank-%: r12-src
 	$(MAKE) --no-print-directory bank-$* $(R12_BANK_VARS)
+
+# the top's sign-off reads the partition's layout beside its views
+r12-bank-abstract: r12-src
+	$(MAKE) --no-print-directory bank-abstract $(R12_BANK_VARS)
+	cp $(R12_BANK_RESULTS)/6_final.gds $(R12_BANK_ABSTRACT)/kvc_bank.gds
 
 # the top reads this release's partition views; the gates of the registers that capture partition outputs
 # move up the tree after it is built (top_early_clock.tcl), planned as 45 ps at the fast corner from release
@@ -49,14 +59,32 @@ R12_TOP_RTL = $(R12_SRC)/rtl/kvc_pkg.sv \
 R12_TOP_BUILD = $(R12_BUILD)/top_flow
 R12_TOP_RESULTS = $(R12_TOP_BUILD)/orfs/results/asap7/kvc_top/base
 R12_TOP_ABSTRACT = $(R12_TOP_BUILD)/abstract
-R12_TOP_POST_CTS = $(addprefix $(R12_ROOT)/flow/scripts/,top_post_cts_r12.tcl top_early_clock.tcl)
+R12_TOP_HOOKS = $(addprefix $(R12_ROOT)/flow/scripts/,top_post_cts_r12.tcl top_early_clock.tcl top_grt_layers.tcl \
+  top_post_global_place_r12.tcl)
 R12_TOP_VARS = TOP_BUILD=$(R12_TOP_BUILD) TOP_RTL="$(R12_TOP_RTL)" TOP_BANK_ABSTRACT=$(R12_BANK_ABSTRACT) \
-  TOP_BANK_GDS=$(R12_BANK_RESULTS)/6_final.gds POST_CTS_TCL=$(firstword $(R12_TOP_POST_CTS)) \
-  TOP_EXTRA_HOOKS="$(R12_TOP_POST_CTS)" TOP_EARLY_PS=90 TOP_EARLY_MARGIN_PS=100 TOP_EARLY_HOLD_PS=45
+  TOP_BANK_GDS=$(R12_BANK_RESULTS)/6_final.gds POST_CTS_TCL=$(R12_ROOT)/flow/scripts/top_post_cts_r12.tcl \
+  TOP_EXTRA_HOOKS="$(R12_TOP_HOOKS) $(R12_LAYOUT_SETTINGS)" TOP_EARLY_PS=90 TOP_EARLY_MARGIN_PS=100 TOP_EARLY_HOLD_PS=45 \
+  TOP_DONT_USE="$(R12_DONT_USE)" BUFFER_PORTS_ARGS="-buffer_cell $(R12_TOP_PORT_BUFFER)" \
+  TOP_SCAN_BY_BRANCH=$(R12_TOP_SCAN_BY_BRANCH) TOP_GRT_SETTINGS=$(R12_ROOT)/flow/scripts/top_grt_layers.tcl \
+  TOP_UPPER_ADJUSTMENT=$(R12_TOP_UPPER_ADJUSTMENT) \
+  POST_GLOBAL_PLACE_TCL=$(R12_ROOT)/flow/scripts/top_post_global_place_r12.tcl
 
 .PHONY: r12-top-synth r12-top-place r12-top-grt r12-top-route r12-top-abstract
 r12-top-synth r12-top-place r12-top-grt r12-top-route r12-top-abstract: r12-top-%: r12-src
 	$(MAKE) --no-print-directory top-$* $(R12_TOP_VARS)
+
+# CI: the partition through placement with its equivalence, and the early sign-off of both levels
+.PHONY: r12-bank-equivalence r12-bank-early r12-top-early
+r12-bank-equivalence: r12-bank-place
+	$(MAKE) --no-print-directory bank-equivalence $(R12_BANK_VARS)
+
+r12-bank-early: r12-bank-place
+	cd $(R12_ROOT) && $(SIGNOFF) run signoff/kvc_bank_r12.toml --early $(R12_BANK_RESULTS)/3_place.def \
+	  --out build/r12/bank_early
+
+r12-top-early: r12-src
+	$(MAKE) --no-print-directory top-early $(R12_TOP_VARS) TOP_EARLY_CONFIG=signoff/kvc_top_r12.toml \
+	  TOP_EARLY_OUT=build/r12/top_early
 
 # the project's own checks on release 1.2's layouts and sign-off reports
 R12_SIGNOFF_BANK = $(R12_ROOT)/build/signoff/kvc_bank_r12

@@ -6,7 +6,10 @@
 # of the paths into them needs for hold if that is more. A gate moved earlier takes the same time from
 # the hold slack of the paths that leave its registers and from the setup slack of the paths into them,
 # so it never moves by more than the first less the repair's margin, nor the second less
-# TOP_EARLY_MARGIN_PS, nor TOP_EARLY_PS at the slow corner.
+# TOP_EARLY_MARGIN_PS, nor TOP_EARLY_PS at the slow corner. Any other gate whose registers need hold
+# delay on their data inputs moves by that need, within the same room: in the first layout with delay
+# cells, the fill input's output register took 691 hold buffers on the paths from its entries, whose
+# own gates could not move for the same reason.
 set block [ord::get_db_block]
 set shift_ps $::env(TOP_EARLY_PS)
 set margin_ps $::env(TOP_EARLY_MARGIN_PS)
@@ -93,10 +96,14 @@ proc reads_partition {register} {
   return 0
 }
 
-set moved 0
-foreach gate [$block getInsts] {
-  if {![string match ICG* [[$gate getMaster] getName]]} continue
+# the gates in the netlist's order; a gate whose registers need no hold delay and read no partition is
+# left alone, and no gate moves twice
+proc move_gate {gate} {
+  upvar planned_ps planned_ps hold_margin_ps hold_margin_ps shift_ps shift_ps margin_ps margin_ps
   set registers [gated_registers $gate]
+  if {![llength $registers]} {
+    return 0
+  }
   set captures 0
   foreach register $registers {
     if {[reads_partition $register]} {
@@ -104,24 +111,29 @@ foreach gate [$block getInsts] {
       break
     }
   }
-  if {!$captures} continue
-
-  # what the paths into the registers need, and what the paths into them and out of them can give
-  set name [$gate getName]
   set inputs {}
   foreach register $registers {
     lappend inputs [pin_of $register D]
   }
-  set setup_ps [worst_slack max -to [concat $inputs [list [pin_of $gate ENA]]]]
   set hold_in_ps [worst_slack min -to $inputs]
+  if {!$captures && $hold_in_ps >= $hold_margin_ps} {
+    return 0
+  }
+
+  # what the paths into the registers need, and what the paths into them and out of them can give
+  set name [$gate getName]
+  set setup_ps [worst_slack max -to [concat $inputs [list [pin_of $gate ENA]]]]
   set hold_out_ps [hold_out_slack $registers]
-  set need [expr {max($planned_ps, $hold_margin_ps - $hold_in_ps)}]
+  set need [expr {$hold_margin_ps - $hold_in_ps}]
+  if {$captures} {
+    set need [expr {max($planned_ps, $need)}]
+  }
   set room [expr {$hold_out_ps - $hold_margin_ps}]
   set late_room [expr {min($shift_ps, $setup_ps - $margin_ps)}]
   set summary [format "hold slack in %.1f ps and out %.1f ps, setup slack %.1f ps" $hold_in_ps $hold_out_ps $setup_ps]
   if {$need <= 0} {
     utl::info FLW 53 "$name: kept, $summary"
-    continue
+    return 0
   }
 
   # up the tree until the early shift covers the need, within the room on both sides
@@ -148,12 +160,28 @@ foreach gate [$block getInsts] {
   }
   if {$target eq "NULL"} {
     utl::info FLW 50 "$name: kept, no net up the tree within the room; $summary"
-    continue
+    return 0
   }
   $clock_pin disconnect
   $clock_pin connect $target
-  incr moved
   utl::info FLW 51 [format "%s: %d registers, clock moved to %s, %.1f ps earlier at the fast corner; %s" \
     $name [llength $registers] [$target getName] $gained $summary]
+  return 1
 }
-utl::info FLW 52 "$moved clock gates moved up the tree"
+
+# a gate moved earlier gives hold room to the paths into the registers after it, so a gate kept for
+# want of room may move in the next pass
+set moved {}
+for {set pass 1} {$pass <= 3} {incr pass} {
+  set count 0
+  foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || [$gate getName] in $moved} continue
+    if {[move_gate $gate]} {
+      lappend moved [$gate getName]
+      incr count
+    }
+  }
+  utl::info FLW 52 "pass $pass: $count clock gates moved up the tree"
+  if {!$count} break
+  estimate_parasitics -placement
+}

@@ -132,13 +132,52 @@ proc strip_order {part decreasing} {
   return $ordered
 }
 
+# with TOP_SCAN_BY_BRANCH set, the chains take one clock branch after another over the whole die, and
+# each branch along strips of ten rows that alternate in direction, as the partition's chains do. With
+# a clock gate on most of the move generator's registers, the branches are too many for the strips:
+# links between them took about 350 hold buffers in the first layout of the gated top.
+proc branch_order {block flops} {
+  set strip_height [expr {10 * [[[lindex [$block getRows] 0] getSite] getHeight]}]
+  set branches [dict create]
+  foreach entry $flops {
+    dict lappend branches [lindex $entry 3] $entry
+  }
+  set keyed {}
+  dict for {branch members} $branches {
+    set sum 0
+    foreach entry $members {
+      incr sum [lindex $entry 2]
+    }
+    lappend keyed [list [expr {$sum / [llength $members]}] $branch]
+  }
+  set order {}
+  foreach item [lsort -integer -index 0 [lsort -index 1 $keyed]] {
+    set strips [dict create]
+    foreach entry [dict get $branches [lindex $item 1]] {
+      dict lappend strips [expr {[lindex $entry 2] / $strip_height}] $entry
+    }
+    set forward 1
+    foreach strip [lsort -integer [dict keys $strips]] {
+      set direction [expr {$forward ? "-increasing" : "-decreasing"}]
+      lappend order {*}[lsort $direction -integer -index 1 [dict get $strips $strip]]
+      set forward [expr {!$forward}]
+    }
+  }
+  utl::info FLW 22 "scan chains through [dict size $branches] clock branches"
+  return $order
+}
+
 set flops [lsort -integer -index 1 $flops]
 set total [llength $flops]
-set strips [expr {[llength $chains] * $strips_per_chain}]
 set order {}
-for {set strip 0} {$strip < $strips} {incr strip} {
-  set part [lrange $flops [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
-  lappend order {*}[strip_order $part [expr {$strip % 2}]]
+if {[info exists ::env(TOP_SCAN_BY_BRANCH)] && $::env(TOP_SCAN_BY_BRANCH)} {
+  set order [branch_order $block $flops]
+} else {
+  set strips [expr {[llength $chains] * $strips_per_chain}]
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set part [lrange $flops [expr {$strip * $total / $strips}] [expr {($strip + 1) * $total / $strips - 1}]]
+    lappend order {*}[strip_order $part [expr {$strip % 2}]]
+  }
 }
 for {set index 0} {$index < [llength $chains]} {incr index} {
   set chain [lindex $chains $index]
