@@ -268,11 +268,85 @@ hold slack into their registers of -24 to -31 ps at the placement's estimate, bu
 of hold slack on the paths that leave them and 15 to 64 ps of setup slack, so no net up the tree
 was within the room. Those registers are tight on both sides, and the move alone cannot serve them.
 
-Not run
--------
+Layouts toward the release
+--------------------------
 
-No layout of release 1.2 has reached a release run: neither level has been signed off, flat timing,
-the scan flush, the four-state check and the LEF compare have not run on release 1.2's routed
-layouts, and the design review of the change has not been held. The top's power under the
-workload was not measured; with each partition at 18.663 mW the partitions alone draw 28.9 mW less
-than in release 1.1, against the 6.9 mW that the target asks for.
+The runs below used 4 threads unless named otherwise, and each judged its change at placement or
+global route before the next was made. The release layouts are the last of each level; every figure
+of the tables further down comes from the release run, not from these.
+
+.. list-table:: Trials and what each decided
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - run
+     - change
+     - result
+   * - partition A (8 threads)
+     - hold repair may take the library's delay cells (HB1xp67 to HB4xp67), which the platform's
+       ``*xp*`` bar had kept out; a soft blockage over the foot of sub-bank 0's channel
+     - overflow 0 (the foot had gathered sub-bank 0's read data multiplexers, whose 256 outputs
+       crossed the low macro on M6 within 8 um of the south edge); but placement then took HB1xp67
+       for its 916 port buffers, so the port buffers are now named
+   * - top A (8 threads)
+     - the same delay cells; the top's scan chains by clock branch over the whole die (197
+       branches)
+     - 809 hold buffers at global route, but placement put HB1xp67 on 1,642 ports, whose delay
+       stood in for hold buffers: rejected
+   * - top B (8 threads)
+     - port buffers BUFx3 as before
+     - 1,844 hold buffers at global route: none on the crossbar, about 60 on scan links, 691 on
+       the fill input's output register and 387 on its entries from the fill ports; overflow 63
+   * - top C (8 threads)
+     - the early clock step also moves a gate whose registers need hold delay on their data
+       inputs, in up to three passes
+     - no gate of the fill input moved: its entry gates' enables (from ``fill_valid``, 450 ps
+       into the cycle) and its output gate's enable have under 100 ps of setup slack at the gate;
+       1,389 hold buffers, overflow 133
+   * - top D (8 threads)
+     - global route keeps 15% of M5 to M7 in reserve, against 25% on M2 to M4
+     - overflow 29; on one database the change alone took it from 54 to 42 tracks
+   * - congestion iterations
+     - 100 in place of 30, on top D's database
+     - 42 tracks either way: not kept
+   * - top R1
+     - the first routed top
+     - 1,658 hold buffers, no routing violation; sign-off failed only the recovery of rst_n at SS
+       (-20 ps): its bound is the cycle less the pin's 500 ps input delay and the mean clock
+       arrival, which the gates raised to 470 ps (447 ps in release 1.1), and the synchronizer
+       stood 50 um from the pin
+   * - top R2
+     - the synchronizer placed at the rst_n pin
+     - 1,319 hold buffers, overflow 25, but the pin's buffer stayed 22 um away and rst_n read
+       -66 ps at global route
+   * - top E, partition D
+     - estimates that follow the extraction rules at both levels
+     - partition 374 hold buffers against 428; top 1,613 at global route (909 on the fill
+       entries): not kept
+   * - top F
+     - the pin's buffer placed with the synchronizer
+     - 1,036 hold buffers, overflow 13, sign-off slack met in every mode and corner; the
+       electrical check failed one port (``pkt_out_ready``), whose buffer placement's repair had
+       removed
+   * - release layouts
+     - every input that drives logic keeps a buffer; synthesized anew on the final partition's
+       views
+     - partition 428 hold buffers, overflow 0; top 1,212 hold buffers, overflow 34; no routing
+       violation at either level
+
+Placement's repair resized most input ports' buffers to HB1xp67 in the release top, which the
+sign-off counts as port buffers. The flow's own estimate of the clock wires is not the platform's
+51 ohm/um here: the router prices clock trunks by their layers, so the setting that the closing
+notes give for it had no effect and was not kept.
+
+Overflow at the north channel's mouth
+-------------------------------------
+
+The top's global route overflows where the north arm's channel meets the elbow: 1,894 nets cross
+its 50 um at y 246 um, on M3 (812), M5 (555) and M7 (527), and the gcell columns beside u_bank1's
+front carry one track over in many places. The channel holds no cell, so the demand is the
+partitions' pins alone. Three changes were tried: fewer hold buffers in and below the mouth (the
+crossbar's, 963 in release 1.1, are gone), less reserve on M5 to M7, and more congestion
+iterations. The best trial ended at 13 tracks, and the release top at 34 tracks on 33 gcell edges;
+detailed routing finds no violation there. The target is listed in ``signoff/pending``.
+

@@ -47,6 +47,20 @@ kvc_bank_r11,setup_slack_ns,0.019241
 kvc_bank_r11,synth_cells,10921
 kvc_bank_r11,timed_endpoints,31808
 kvc_bank_r11,wire_length_um,203540
+kvc_bank_r12,bench_fill_wait_cycles,4
+kvc_bank_r12,bench_move_wait_cycles,6
+kvc_bank_r12,cell_area_um2,2963.34
+kvc_bank_r12,core_area_um2,16422.9
+kvc_bank_r12,die_area_um2,17322.4
+kvc_bank_r12,excepted_endpoints,0
+kvc_bank_r12,exceptions,1
+kvc_bank_r12,hold_slack_ns,0.011241
+kvc_bank_r12,period_ns,1
+kvc_bank_r12,power_mw,24.0085
+kvc_bank_r12,setup_slack_ns,0.118294
+kvc_bank_r12,synth_cells,10917
+kvc_bank_r12,timed_endpoints,31814
+kvc_bank_r12,wire_length_um,207239
 kvc_top,bench_att_read_cycles,7
 kvc_top,bench_fill_cycles_per_beat,1
 kvc_top,bench_path16_cycles,32
@@ -100,3 +114,21 @@ kvc_top_r11,setup_slack_ns,0.011518
 kvc_top_r11,synth_cells,55162
 kvc_top_r11,timed_endpoints,58326
 kvc_top_r11,wire_length_um,1.40285e+06
+kvc_top_r12,bench_att_read_cycles,7
+kvc_top_r12,bench_fill_cycles_per_beat,1
+kvc_top_r12,bench_held_fill_cycles,46
+kvc_top_r12,bench_path16_cycles,32
+kvc_top_r12,bench_starved_path_cycles,281
+kvc_top_r12,cell_area_um2,10364.7
+kvc_top_r12,core_area_um2,172633
+kvc_top_r12,die_area_um2,172633
+kvc_top_r12,excepted_endpoints,48
+kvc_top_r12,exceptions,8
+kvc_top_r12,hold_slack_ns,0.006376
+kvc_top_r12,max_delays_ns,11
+kvc_top_r12,period_ns,1
+kvc_top_r12,power_mw,94.7173
+kvc_top_r12,setup_slack_ns,0.029926
+kvc_top_r12,synth_cells,53339
+kvc_top_r12,timed_endpoints,58202
+kvc_top_r12,wire_length_um,1.37191e+06
