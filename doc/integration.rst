@@ -5,26 +5,66 @@ Integration of kvc_top
 runs at 1.0 GHz on one clock, ``clk``, with one reset, ``rst_n``, and holds
 four instances of the hardened partition ``kvc_bank``. The ports and their
 protocols are given in the interface specification (Interface of kvc_top).
-The hand-off is that of release 1.1, with every move beat read within 8
-cycles of its first issue and a wait limit for the head of each bank's fill
-buffer (specification, Age limit). ``make handoff`` writes it into
-``build/handoff`` with the views of both levels, so that the chip can time
-the block by its own views or flat with the partitions. Release 1.1 is an
-ECO on release 1.0's routed partition and on release 1.0's routed top (43
-cells added to the top, 12 resized). No pin moves and no pin is added, and
-the pins' timing budgets do not change. ``make handoff-eco`` and ``make
-handoff-frozen`` still pack release 1.0 and the frozen design into
-``build/handoff_eco`` and ``build/handoff_frozen``.
+The hand-off is that of release 1.2: release 1.1's function with clock gates
+on the registers that hold their value in most cycles and on every SRAM
+macro's clock (specification, Clock gating), laid out anew at both levels
+with release 1.1's outline, pins and floorplan, so that it takes release
+1.1's place in the chip. ``make handoff`` writes it into ``build/handoff``
+with the views of both levels, so that the chip can time the block by its
+own views or flat with the partitions. ``make handoff-1.1``, ``make
+handoff-eco`` and ``make handoff-frozen`` still pack release 1.1, release
+1.0 and the frozen design into ``build/handoff_r11``, ``build/handoff_eco``
+and ``build/handoff_frozen``.
 
 The figures below come from one ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout at commit f37c972. That run built the frozen
-partition and the top's eighth route, release 1.0's ECO on both, release
-1.1's ECO on release 1.0's routed partition and top, and gave SIGNOFF PASS
-under the release bars for release 1.1's changed partition and top. Flat
-timing across both levels meets setup and hold in both modes at SS and FF
-(+11.3 ps setup at SS and +7.8 ps hold at FF in mission mode), and the scan
-flush passes, both on release 1.1's netlists and parasitics. Each hand-off
-names its sources in its MANIFEST.
+a clean checkout at commit 5d6933b. That run built every release and gave
+SIGNOFF PASS under the release bars for release 1.2's partition and top.
+Flat timing across both levels meets setup and hold in both modes at SS and
+FF (+18.5 ps setup at SS and +10.1 ps hold at FF in mission mode), and the
+scan flush passes, both on release 1.2's netlists and parasitics. Each
+hand-off names its sources in its MANIFEST.
+
+Changes in release 1.2
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.1
+     - release 1.2
+   * - pins, outline and blockages
+     - as released
+     - unchanged: both LEFs equal release 1.1's in size, pin names, layers,
+       shapes and places (``make r12-lef-check``)
+   * - port budgets and constraints
+     - as released
+     - unchanged
+   * - timing views
+     - from release 1.1's routed databases
+     - new, from release 1.2's routed databases; written one corner a
+       session, without the SDC's driving cells
+   * - partition clock arrival at its ports, SS / TT / FF
+     - 224.7 / 156.7 / 118.9 ps
+     - 226.6 / 157.7 / 119.8 ps
+   * - top clock arrival at its ports, SS / TT / FF
+     - 414.2 / 298.4 / 232.5 ps
+     - 419.1 / 303.1 / 236.3 ps
+   * - top setup at SS / hold at FF, by its own views
+     - +11.5 / +9.6 ps
+     - +29.9 / +6.4 ps
+   * - power under the top bench's workload (TT)
+     - 137.9 mW, 25.9 mW in each partition
+     - 94.7 mW, 18.5 mW in each partition
+   * - static IR drop, both levels added, VDD / VSS
+     - 2.38% / 2.07%
+     - 1.68% / 1.38%
+
+The clock gates sit in the clock tree, so a partition's registers now take
+a gate's delay on most branches; the arrivals at the ports moved by 1 to 5
+ps, well within the ports' budgets. The SRAM macros draw no clock-pin power
+in cycles without an access, which is most of the saving.
 
 Outline
 -------
@@ -137,24 +177,23 @@ sources.
      - VSS
    * - top, bumps to the partitions' pins
      - 2%
-     - 1.86% (13.0 mV)
-     - 1.57% (11.0 mV)
+     - 1.33%
+     - 1.12%
    * - partition, pins to its cells
      - 1%
-     - 0.52%
-     - 0.50%
+     - 0.35%
+     - 0.26%
    * - rail, both added
      - 3%
-     - 2.38%
-     - 2.07%
+     - 1.68%
+     - 1.38%
 
-The drops are the sign-off command's at TT (0.7 V), on the design with the
-release 1.1's design in the clean run at commit f37c972, with the
-workload's power: 137.9 mW for the block, of which 25.9 mW for each changed
-partition under the top bench's workload (``make r11-bank-power``). Both
-rails are worst in ``u_bank0``, at (77.112, 423.573) um for VDD. Every level
-keeps its share. With the frozen partition the eighth route reads 1.85% and
-1.56% at the top.
+The drops are the sign-off command's at TT (0.7 V), on release 1.2 in the
+clean run at commit 5d6933b, with the workload's power: 94.7 mW for the
+block, of which 18.5 mW for each partition under the top bench's workload
+(``make r12-bank-power``). The top's worst VDD drop is 9.3 mV. Every level
+keeps its share. Release 1.1 read 1.86% and 1.57% at the top and 0.52% and
+0.50% in the partition.
 
 Clock
 -----
@@ -201,12 +240,13 @@ registers and macros 414.1 ps) and between 215.7 and 242.1 ps at FF (mean
 229.7 ps). The latest pins at SS are inside ``u_bank0``. The figures inside
 a partition are its registers' arrival less its pin's. They come from the
 flat timing of release 1.1 (``make flat-timing-r11``) in the clean run at
-commit f37c972.
+commit f37c972 and were not tabulated again for release 1.2, whose clock
+arrivals at the ports moved by 1 to 5 ps (Changes in release 1.2).
 
 The sign-off command times one level at a time from its own ``clk`` port.
-It puts the mean register arrival at 414.2 ps at SS, 298.4 ps at TT and
-232.5 ps at FF for ``kvc_top`` with the changed partition's views, and at
-224.7, 156.7 and 118.9 ps for the changed ``kvc_bank``. The changed
+It puts the mean register arrival at 419.1 ps at SS, 303.1 ps at TT and
+236.3 ps at FF for release 1.2's ``kvc_top`` with its partition's views, and
+at 226.6, 157.7 and 119.8 ps for release 1.2's ``kvc_bank``. The changed
 partition's timing views give, at zero input transition, a clock-tree path
 of 192.5 to 226.8 ps at SS and 100.8 to 124.2 ps at FF from its pin. The
 views' arcs are the early and late arrivals under the 5% OCV derates, while
@@ -267,7 +307,10 @@ puts each of its four flip-flops next to the nearest flip-flop of its
 clock, three on chain 4b + 3 and one on chain 4b + 2, which had 1,474 and
 1,471 before. All 20 chains were flushed without a
 wrong or unknown bit on release 1.1's routed netlists of both levels
-(``make scan-flush-r11``, clean run at commit f37c972).
+(``make scan-flush-r11``, clean run at commit f37c972). Release 1.2 stitches
+its chains anew, one clock branch after another at both levels: chains 0 to
+15 hold 1,472 or 1,473 flip-flops and chains 16 to 19 hold 3,285, and all
+20 were flushed without a wrong or unknown bit (``make scan-flush-r12``).
 
 Port budgets
 ------------
@@ -329,8 +372,15 @@ Hand-off views
 --------------
 
 ``build/handoff`` holds a folder for each level, ``kvc_top`` and
-``kvc_bank``, and a folder ``eco`` with both levels' ECO databases, the ECO
-scripts and both releases' RTL patches. Corners are SS (0.63 V, 100 C), TT
+``kvc_bank``, and a folder ``rtl_patches`` with the RTL patches of releases
+1.0 to 1.2. The partition's files are written from release 1.2's routed
+database, ``build/r12/bank_flow/orfs/results/asap7/kvc_bank/base``, with its
+views in ``build/r12/bank_flow/abstract`` (``make r12-bank-abstract``), and
+the top's from ``build/r12/top_flow/orfs/results/asap7/kvc_top/base`` with
+its views in ``build/r12/top_flow/abstract`` (``make r12-top-abstract``).
+The rest of this section describes release 1.1's hand-off, which ``make
+handoff-1.1`` packs with a folder ``eco`` of both levels' ECO databases and
+scripts. Corners are SS (0.63 V, 100 C), TT
 (0.7 V, 25 C) and FF (0.77 V, 0 C). The partition's files are written from
 release 1.1's routed database, ``build/eco11/orfs/results/asap7/kvc_bank/eco``,
 and its LEF and timing models from the views of that database in
@@ -430,9 +480,9 @@ open bears on the hand-off as follows:
 - The nets into and over the partitions were routed without the router's
   cures against neighbours' noise, and no check measures crosstalk, so the
   views carry no noise margin.
-- The top's global route ends 57 tracks over the adjusted capacity at the
-  mouth of the north arm's channel; detailed routing and the sign-off DRC
-  find no violation there.
+- The top's global route ends 34 tracks over the adjusted capacity at the
+  mouth of the north arm's channel (57 in release 1.1); detailed routing and
+  the sign-off DRC find no violation there.
 - The top's flow and sign-off read the partition's mission-mode views in
   both modes. The partition's shift-mode views are in the hand-off and the
   flat run times the scan paths inside the partitions, but no sign-off of

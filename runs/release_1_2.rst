@@ -350,3 +350,93 @@ crossbar's, 963 in release 1.1, are gone), less reserve on M5 to M7, and more co
 iterations. The best trial ended at 13 tracks, and the release top at 34 tracks on 33 gcell edges;
 detailed routing finds no violation there. The target is listed in ``signoff/pending``.
 
+Release layouts
+---------------
+
+The figures below come from the sign-off runs of ``signoff/kvc_bank_r12.toml``,
+``signoff/kvc_top_r12.toml`` and ``signoff/kvc_bank_r12_workload.toml`` on the release layouts,
+from ``make r12-measure`` on them (the same script and rules as the measure of release 1.1 above),
+and from the flows' logs. Both levels gave SIGNOFF PASS. The clean ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean checkout at commit 5d6933b rebuilt every release in 47 min 47 s
+at 4 threads, wrote routed netlists of both release 1.2 levels equal to these, gave SIGNOFF PASS
+under the release bars for ``kvc_bank_r12`` (29 checks passed) and ``kvc_top_r12`` (30), and every
+check of the project's own passed: flat timing (+18.5 ps setup at SS, +10.1 ps hold at FF), the scan
+flush, the four-state check, the routed floorplan checks, the LEF compare with release 1.1, the
+targets, the probe and the partition's power.
+
+.. list-table:: Release 1.1 and release 1.2
+   :header-rows: 1
+   :widths: 40 20 20
+
+   * - figure
+     - release 1.1
+     - release 1.2
+   * - top's ``power_mw`` under the top bench's workload
+     - 137.876 mW
+     - 94.717 mW
+   * - partition under the same workload, each
+     - 25.886 mW
+     - 18.515 mW
+   * - top's own: flip-flops, clock tree, clock gates
+     - 9.518, 4.039, 0.014 mW
+     - 4.298, 2.547, 0.111 mW
+   * - top's own: hold buffers, macros, logic
+     - 0.369, 10.331, 10.062 mW
+     - 0.170, 3.070, 10.462 mW
+   * - partition: flip-flops, clock tree, clock gates
+     - 1.869, 0.712, 0.008 mW
+     - 1.843, 0.585, 0.010 mW
+   * - partition: hold buffers, macros, logic
+     - 0.125, 21.375, 1.797 mW
+     - 0.095, 14.354, 1.626 mW
+   * - hold buffers, partition
+     - 3,462 (3,158 on scan links)
+     - 428 (32 on scan links, 238 on macro inputs)
+   * - hold buffers, top
+     - 2,576 (963 on the crossbar)
+     - 1,212 (none on the crossbar, 174 on scan links, 885 on flip-flop data)
+   * - setup at SS, partition / top / flat
+     - +19.2 / +11.5 / +11.3 ps
+     - +118.3 / +29.9 / +18.5 ps
+   * - TNS at SS, every level and flat
+     - 0
+     - 0
+   * - hold at FF, partition / top / flat
+     - +9.0 / +9.6 / +7.8 ps
+     - +11.2 / +6.4 / +10.1 ps
+   * - global-route overflow, partition / top
+     - 2 / 57 tracks
+     - 0 / 34 tracks
+   * - partition utilization
+     - 54.4%
+     - 52.7%
+   * - cells by the sign-off count
+     - 98,572 (4 x 10,916 + 54,908)
+     - 96,649 (4 x 10,912 + 53,001)
+   * - static IR drop, both levels added, VDD / VSS
+     - 2.38% / 2.07%
+     - 1.68% / 1.38%
+
+The partition's overflow of release 1.1 is that of the frozen partition's global route, on which
+release 1.1's ECO was made. Most of the saving is the macros': the clock gates in the SRAM
+wrappers stop the clock-pin power of every macro in cycles without an access (partition 21.375 to
+14.354 mW; the descriptor queue's unit 6.767 to 1.947 mW and the slot map's 3.866 to 1.448 mW). The move generator
+fell from 6.090 to 2.186 mW and the free map from 1.196 to 0.124 mW. The fill input stays near
+2.5 mW (2.727 in release 1.1), because its entries load every accepted beat.
+
+The top's remaining hold buffers are mostly on the fill input's entries from the fill data ports:
+the ports' minimum delay is given against the mean clock arrival, the entries stand behind clock
+gates that the tree clocks later, and their gates' enables, from ``fill_valid`` at 450 ps into the
+cycle, leave no room to move them up the tree. The partition's are mostly on the macros' inputs,
+which need their 50 ps of hold at every corner.
+
+The picture ``kvc_top_r12_route.png`` is the routed top of release 1.2 (``make r12-top-route``,
+in the clean run).
+
+Not run
+-------
+
+The router's cures against neighbours' noise stay off at the top, as in release 1.1. The top's
+global-route overflow is open (above). No trial of a change to the fill input's RTL was made for
+its hold buffers. The estimate of timing after the early clock moves rests on placement
+parasitics; the moves are judged at sign-off only.

@@ -249,6 +249,51 @@ router's violations.
      - 30 tracks
      - not run
      - 2,386 hold buffers
+   * - ``kvc_top`` release 1.2, top D: less reserve on M5 to M7 (:doc:`release_1_2`)
+     - global route
+     - before 15c5b6c
+     - not read
+     - not read
+     - not read
+     - 29 tracks
+     - not run
+     - 1,402 hold buffers
+   * - ``kvc_top`` release 1.2, top R1: first routed top (:doc:`release_1_2`)
+     - sign-off, timing only
+     - before 15c5b6c
+     - -20.0 (rst_n recovery)
+     - -28.3
+     - met
+     - 43 tracks
+     - 0
+     - 1,658 hold buffers
+   * - ``kvc_top`` release 1.2, top F: synchronizer and its buffer at the pin (:doc:`release_1_2`)
+     - sign-off, no DRC
+     - before 15c5b6c
+     - met
+     - 0
+     - met
+     - 13 tracks
+     - 0
+     - 1,036 hold buffers; one port unbuffered
+   * - ``kvc_bank`` release 1.2, release layout (:doc:`release_1_2`)
+     - sign-off, SIGNOFF PASS under ``--release``
+     - 5d6933b
+     - +118.3
+     - 0
+     - +11.2
+     - 0
+     - 0
+     - 10,912 cells, 52.7%, 428 hold buffers
+   * - ``kvc_top`` release 1.2, release layout (:doc:`release_1_2`)
+     - sign-off, SIGNOFF PASS under ``--release``
+     - 5d6933b
+     - +29.9
+     - 0
+     - +6.4
+     - 34 tracks
+     - 0
+     - 53,001 cells, 1,212 hold buffers
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by
@@ -257,5 +302,7 @@ second route (``kvc_bank_route.png``, ``make bank-route``) and the routed top
 of its eighth route in the clean ``make signoff`` at commit 08e4a6d
 (``kvc_top_route.png``, ``make top-route``); and the routed top of release
 1.1 in the clean ``make signoff`` at commit f37c972
-(``kvc_top_r11_route.png`` and the small copy ``kvc_top_small.png``,
-``make r11-top-image``).
+(``kvc_top_r11_route.png``, ``make r11-top-image``); and the routed top of
+release 1.2 in the clean ``make signoff`` at commit 5d6933b
+(``kvc_top_r12_route.png`` and the small copy ``kvc_top_small.png``, ``make
+r12-top-route``).
