@@ -34,7 +34,10 @@ listed in `tools/README.rst`.
 Tags `v1.0` and `v1.1` may name the same commits; the table does not rest on them.
 `make signoff` signs off release 1.2, `make signoff-1.1` release 1.1 and
 `make signoff-1.0` the frozen design and release 1.0, each from the same
-layouts, with the configurations as they were released.
+layouts, with the configurations as they were released. The clean run of
+this release built those layouts but ran neither `make signoff-1.1` nor
+`make signoff-1.0`; CI's time with release 1.2's checks was not measured
+here (the new checks took 6.5 minutes on this machine beside other runs).
 
 ## Status: release 1.2
 
