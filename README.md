@@ -37,7 +37,7 @@ Tags `v1.0` and `v1.1` may name the same commits; the table does not rest on the
 layouts, with the configurations as they were released. The clean run of
 this release built those layouts but ran neither `make signoff-1.1` nor
 `make signoff-1.0`; CI's time with release 1.2's checks was not measured
-here (the new checks took 6.5 minutes on this machine beside other runs).
+here (the new checks took 6.5 minutes on this machine with their layouts already built, beside other runs).
 
 ## Status: release 1.2
 
