@@ -36,8 +36,9 @@ Tags `v1.0` and `v1.1` may name the same commits; the table does not rest on the
 `make signoff-1.0` the frozen design and release 1.0, each from the same
 layouts, with the configurations as they were released. The clean run of
 this release built those layouts but ran neither `make signoff-1.1` nor
-`make signoff-1.0`; CI's time with release 1.2's checks was not measured
-here (the new checks took 6.5 minutes on this machine with their layouts already built, beside other runs).
+`make signoff-1.0`. CI (`.ci/run` on a clean clone of commit b91c1cb, with
+an empty HOME and an empty build folder) passed in 20 min 35 s at 4 threads,
+beside a `make signoff` run at 4 threads.
 
 ## Status: release 1.2
 
