@@ -344,11 +344,24 @@ Overflow at the north channel's mouth
 
 The top's global route overflows where the north arm's channel meets the elbow: 1,894 nets cross
 its 50 um at y 246 um, on M3 (812), M5 (555) and M7 (527), and the gcell columns beside u_bank1's
-front carry one track over in many places. The channel holds no cell, so the demand is the
-partitions' pins alone. Three changes were tried: fewer hold buffers in and below the mouth (the
-crossbar's, 963 in release 1.1, are gone), less reserve on M5 to M7, and more congestion
-iterations. The best trial ended at 13 tracks, and the release top at 34 tracks on 33 gcell edges;
-detailed routing finds no violation there. The target is listed in ``signoff/pending``.
+front carry one track over in many places. The soft blockage keeps logic out of the channel, but
+placement's repair puts buffers there on the partitions' long nets: the release top's placed
+database holds 2,770 of them in the channel and its mouth (x 154.2 to 204.2 um, y 235.4 um up),
+3,314 once routed, beside 2,227 tap cells. Three changes were tried: fewer hold buffers in and below
+the mouth (the crossbar's, 963 in release 1.1, are gone), less reserve on M5 to M7, and more
+congestion iterations. The best trial ended at 13 tracks, and the release top at 34 tracks on 33
+gcell edges; detailed routing finds no violation there. The target is listed in
+``signoff/pending``.
+
+A fourth change was tried after the release run, on the release top's database after the tree
+(``4_cts.odb``), with the flow's first global route and nothing else
+(``flow/scripts/top_grt_reserve_trial.tcl``, 4 threads): M3 kept 10% in reserve in the
+channel and its mouth and 25% elsewhere (a layer adjustment of 0.10 and a region adjustment of 0.14
+outside that box). The same script with the release settings gave the flow's figure, 56 tracks on
+55 gcell edges, while the change gave 189 tracks on 83 edges, the tightest gcells moving into the
+channel at u_bank1's front (x 155, y 293), where the channel's buffers reach their pins. With M5
+to M7 also at 5% there, 1,503 tracks on 408 edges. The reserve serves those buffers' pins, so it
+was kept, and the row in ``signoff/pending`` stands.
 
 Release layouts
 ---------------

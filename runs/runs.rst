@@ -294,6 +294,24 @@ router's violations.
      - 34 tracks
      - 0
      - 53,001 cells, 1,212 hold buffers
+   * - ``kvc_top`` release 1.2, less M3 reserve in the north channel, on the release layout's tree (:doc:`release_1_2`)
+     - first global route
+     - b91c1cb
+     - not read
+     - not read
+     - not read
+     - 189 tracks (56 with the release settings)
+     - not run
+     - unchanged
+   * - ``kvc_top`` release 1.2, also M5 to M7 at 5% there (:doc:`release_1_2`)
+     - first global route
+     - b91c1cb
+     - not read
+     - not read
+     - not read
+     - 1,503 tracks
+     - not run
+     - unchanged
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by

@@ -105,7 +105,7 @@ Open:
 
 - The top's global route ends 34 tracks over the adjusted capacity on 33
   gcell edges at the mouth of the north arm's channel, where 1,894 nets of
-  the north partitions cross 50 um; three changes did not clear it, and
+  the north partitions cross 50 um; four changes did not clear it, and
   detailed routing ends with no violation (`signoff/pending`,
   `runs/release_1_2.rst`).
 - Most of the top's remaining hold buffers lie on the fill input's entries
