@@ -37,9 +37,14 @@ TOP_MACRO_LIBS = $(TOP_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(TOP_PLATFORM)/li
 $(eval $(call content_stamp,$(TOP_BUILD)/stamps/bank_views.md5,$(wildcard $(TOP_BANK_ABSTRACT)/kvc_bank.lef \
   $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(TOP_BANK_GDS))))
 
+# a view whose content is unchanged keeps its date, since the stock flow starts the top afresh on a
+# newer LEF or Liberty file, and the partition's GDS, which carries the time it was written, changes
+# the stamp at every merge
 $(TOP_BUILD)/bank_views/kvc_bank.lef: $(TOP_BUILD)/stamps/bank_views.md5
 	mkdir -p $(dir $@)
-	cp $(TOP_BANK_ABSTRACT)/kvc_bank.lef $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib $(dir $@)
+	for view in $(TOP_BANK_ABSTRACT)/kvc_bank.lef $(TOP_BANK_ABSTRACT)/kvc_bank_*.lib; do \
+	  cmp -s $$view $(dir $@)$$(basename $$view) || cp $$view $(dir $@) || exit 1; \
+	done
 	cp $(TOP_BANK_GDS) $(dir $@)kvc_bank.gds
 
 $(TOP_BUILD)/placeholder/kvc_bank.lef: $(TOP_ROOT)/flow/scripts/top_bank_placeholder.py $(TOP_ROOT)/rtl/kvc_bank.sv
