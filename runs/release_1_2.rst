@@ -354,7 +354,7 @@ gcell edges; detailed routing finds no violation there. The target is listed in
 ``signoff/pending``.
 
 A fourth change was tried after the release run, on the release top's database after the tree
-(``4_cts.odb``), with the flow's first global route and nothing else
+(``4_cts.odb`` of the repeat run below), with the flow's first global route and nothing else
 (``flow/scripts/top_grt_reserve_trial.tcl``, 4 threads): M3 kept 10% in reserve in the
 channel and its mouth and 25% elsewhere (a layer adjustment of 0.10 and a region adjustment of 0.14
 outside that box). The same script with the release settings gave the flow's figure, 56 tracks on
@@ -446,8 +446,29 @@ which need their 50 ps of hold at every corner.
 The picture ``kvc_top_r12_route.png`` is the routed top of release 1.2 (``make r12-top-route``,
 in the clean run).
 
+Repeat of the release run
+-------------------------
+
+A second clean ``make signoff SIGNOFF_FLAGS=--release``, at b91c1cb (documents only after 5d6933b) on
+another machine, gave SIGNOFF PASS for both levels, and every figure of both reports that
+``runs/signoff.csv`` records came out the same. The flat timing and the other checks of the project
+gave the same figures (flat +18.5 ps setup at SS, +10.1 ps hold at FF). It ran 1 h 43 min at 4
+threads with CI and the trial above beside it. ``make signoff-1.1 SIGNOFF_FLAGS=--release`` in the
+same checkout then gave SIGNOFF PASS for ``kvc_bank_r11`` and ``kvc_top_r11`` with release 1.1's
+recorded figures (flat +11.3 ps setup at SS, +7.8 ps hold at FF).
+
+That second make started the frozen and release 1.2 tops afresh from synthesis. Each make merges
+the partition's GDS again, the GDS holds the time it was written, so the stamp over the partition's
+views changed and the views were copied with new dates, and the stock flow reruns a top on a newer
+LEF or Liberty file. The rebuilt databases were the same as before at every stage (the stages'
+database checksums in the flows' logs). The views are now copied only where their content changed:
+after ``make bank-abstract``, ``make top-route`` redid only the GDS merge, which the stock flow
+always redoes.
+
 Not run
 -------
+
+``make signoff-1.0`` was not run for this release.
 
 The router's cures against neighbours' noise stay off at the top, as in release 1.1. The top's
 global-route overflow is open (above). No trial of a change to the fill input's RTL was made for

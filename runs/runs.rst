@@ -294,6 +294,15 @@ router's violations.
      - 34 tracks
      - 0
      - 53,001 cells, 1,212 hold buffers
+   * - both levels of release 1.2, repeat of the release run on another machine (:doc:`release_1_2`)
+     - sign-off, SIGNOFF PASS under ``--release``
+     - b91c1cb
+     - +118.3 / +29.9
+     - 0
+     - +11.2 / +6.4
+     - 0 / 34 tracks
+     - 0
+     - the release layouts, every recorded figure equal
    * - ``kvc_top`` release 1.2, less M3 reserve in the north channel, on the release layout's tree (:doc:`release_1_2`)
      - first global route
      - b91c1cb

@@ -35,10 +35,21 @@ Tags `v1.0` and `v1.1` may name the same commits; the table does not rest on the
 `make signoff` signs off release 1.2, `make signoff-1.1` release 1.1 and
 `make signoff-1.0` the frozen design and release 1.0, each from the same
 layouts, with the configurations as they were released. The clean run of
-this release built those layouts but ran neither `make signoff-1.1` nor
-`make signoff-1.0`. CI (`.ci/run` on a clean clone of commit b91c1cb, with
-an empty HOME and an empty build folder) passed in 20 min 35 s at 4 threads,
-beside a `make signoff` run at 4 threads.
+this release at 5d6933b built those layouts but ran neither `make
+signoff-1.1` nor `make signoff-1.0`. A second clean `make signoff
+SIGNOFF_FLAGS=--release`, at b91c1cb on another machine, gave the same
+verdicts and the same value for every figure that `runs/signoff.csv`
+records (1 h 43 min at 4 threads, beside CI and other runs). `make
+signoff-1.1 SIGNOFF_FLAGS=--release` then ran in the same checkout (moved to
+4c6347f during the run, which changes only how the top copies the
+partition's views) and gave SIGNOFF PASS for `kvc_bank_r11` (30 passed)
+and `kvc_top_r11` (31) with release 1.1's recorded figures, and every check
+of the project's own passed (1 h 45 min; it rebuilt the frozen and release
+1.2 tops from synthesis into identical databases, which commit 4c6347f has
+since stopped). `make signoff-1.0` was not run for release 1.2. CI
+(`.ci/run` on a clean clone of commit b91c1cb, with an empty HOME and an
+empty build folder) passed in 20 min 35 s at 4 threads, beside a `make
+signoff` run at 4 threads.
 
 ## Status: release 1.2
 
@@ -86,7 +97,7 @@ cells (`runs/release_1_2.rst`).
 | cells | about 101,000 | 96,649 by the sign-off count (4 x 10,912 + 53,001) | sign-off of each level |
 | SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
 | layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified | `make r12-routed-check` |
-| sign-off | SIGNOFF PASS at every level | `kvc_bank_r12` and `kvc_top_r12` SIGNOFF PASS under `--release` | `make signoff` at 5d6933b |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank_r12` and `kvc_top_r12` SIGNOFF PASS under `--release` | `make signoff` at 5d6933b, and again at b91c1cb |
 
 Closed in this release:
 
@@ -156,7 +167,7 @@ its SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts in
 | command | what it does |
 | --- | --- |
 | `make test` | the CI checks: bench, design, coverage and mutants at both levels, of release 1.0 (`make test-eco`), of release 1.1 (`make test-r11`) and of release 1.2 (`make test-r12`: the partition with coverage and mutants, the top's bench in both simulators); the bench in the second simulator and the four-state check after reset; reference model and check tests; the frozen partition and release 1.2's through placement with their equivalence checks; early sign-off at both levels of the frozen design and of release 1.2; the partition's floorplan check |
-| `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases, release 1.2 laid out anew at both levels), `signoff run` on release 1.2's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the LEF compare with release 1.1, the probe of the partitions' beat commands and the partition's workload power; outside CI, about 48 min at 4 threads on the machine of the release run (the time depends on the machine); `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases, release 1.2 laid out anew at both levels), `signoff run` on release 1.2's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the LEF compare with release 1.1, the probe of the partitions' beat commands and the partition's workload power; outside CI, 48 min at 4 threads on the machine of the release run and 1 h 43 min on another beside other runs; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1.1` | the same layouts, and the sign-off of release 1.1 with its checks, as released |
 | `make signoff-1.0` | the same layouts, and the sign-off of the frozen design and of release 1.0 with their checks, as released |
 | `make r12-bank-abstract`, `make r12-top-route`, `make r12-top-abstract` | release 1.2's layouts, by the frozen flows on its sources (patches in `eco/r1.2/`) with the release's settings in `flow/r12/layout.mk` |
