@@ -47,9 +47,9 @@ and `kvc_top_r11` (31) with release 1.1's recorded figures, and every check
 of the project's own passed (1 h 45 min; it rebuilt the frozen and release
 1.2 tops from synthesis into identical databases, which commit 4c6347f has
 since stopped). `make signoff-1.0` was not run for release 1.2. CI
-(`.ci/run` on a clean clone of commit b91c1cb, with an empty HOME and an
-empty build folder) passed in 20 min 35 s at 4 threads, beside a `make
-signoff` run at 4 threads.
+(`.ci/run` on a clean clone, with an empty HOME and an empty build folder)
+passed at commit b91c1cb in 20 min 35 s at 4 threads beside a `make
+signoff` run, and at commit e91ee41 in 18 min 28 s with nothing beside it.
 
 ## Status: release 1.2
 
