@@ -16,6 +16,7 @@ include flow/eco/eco.mk
 include flow/eco/r11.mk
 include flow/r12/r12.mk
 include flow/r12/measure.mk
+include flow/r13/r13.mk
 
 .PHONY: help test test-function test-eco test-r11 test-r12 test-sim test-unit test-flow test-early test-checks signoff handoff
 
