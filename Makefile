@@ -18,19 +18,20 @@ include flow/r12/r12.mk
 include flow/r12/measure.mk
 include flow/r13/r13.mk
 
-.PHONY: help test test-function test-eco test-r11 test-r12 test-sim test-unit test-flow test-early test-checks signoff handoff
+.PHONY: help test test-function test-eco test-r11 test-r12 test-r13 test-sim test-unit test-flow test-early test-checks signoff handoff
 
 help:
 	@echo "make test        checks run in CI (function, model tests, bank flow to placement, equivalence, early sign-off, floorplan checks)"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make bank-place  kvc_bank through placement"
 	@echo "make top-place   kvc_top through placement"
-	@echo "make signoff     every level of every release from its sources to GDS, and the sign-off of release 1.2"
+	@echo "make signoff     every level of every release from its sources to GDS, and the sign-off of release 1.3"
+	@echo "make signoff-1.2 the same layouts, and the sign-off of release 1.2"
 	@echo "make signoff-1.1 the same layouts, and the sign-off of release 1.1"
 	@echo "make signoff-1.0 the same layouts, and the sign-off of the frozen design and of release 1.0"
 	@echo "make handoff     the hand-off views of both levels in build/handoff"
 
-test: test-function test-eco test-r11 test-r12 test-sim test-unit test-flow test-early test-checks
+test: test-function test-eco test-r11 test-r13 test-sim test-unit test-flow test-early test-checks
 
 # bench, design and lock at both levels
 test-function:
@@ -47,11 +48,19 @@ test-r11: r11-src
 	$(SIGNOFF) run signoff/kvc_bank_r11.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r11.function
 	$(SIGNOFF) run signoff/kvc_top_r11.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r11.function
 
-# bench, design and lock of release 1.2 (clock gates and macro clock gates), on its patched copy of the sources
+# bench, design and lock of release 1.2 (clock gates and macro clock gates), on its patched copy of the sources;
+# CI runs release 1.3's, which holds every run of release 1.2 on the same RTL
 test-r12: r12-src
 	$(SIGNOFF) run signoff/kvc_bank_r12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r12.function
 	$(SIGNOFF) run signoff/kvc_top_r12.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r12.function
 	$(BENCH_SIM) --design designs/kvc_top_r12.json --out $(BUILD)/ci/bench_sim_r12
+
+# bench, design and lock of release 1.3 (release 1.2's RTL with the clock gates, and release 1.2's bench with
+# this release's added tests), on its patched copy of the sources; release 1.2's runs are among them
+test-r13: r13-src
+	$(SIGNOFF) run signoff/kvc_bank_r13.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r13.function
+	$(SIGNOFF) run signoff/kvc_top_r13.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r13.function
+	$(BENCH_SIM) --design designs/kvc_top_r13.json --out $(BUILD)/ci/bench_sim_r13
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck
@@ -60,9 +69,9 @@ test-sim: xcheck
 test-unit:
 	$(PYTHON) -m pytest -q tests
 
-test-flow: bank-place bank-equivalence r12-bank-equivalence
+test-flow: bank-place bank-equivalence r13-bank-equivalence
 
-test-early: bank-early top-early r12-bank-early r12-top-early
+test-early: bank-early top-early r13-bank-early r13-top-early
 
 test-checks: bank-check
 
@@ -79,13 +88,16 @@ SIGNOFF_R11_CHECKS = flat-timing-r11 scan-flush-r11 xcheck-r11 r11-routed-check 
 SIGNOFF_R12_CHECKS = flat-timing-r12 scan-flush-r12 xcheck-r12 r12-routed-check r12-lef-check targets-check-r12 \
   r12-probe r12-bank-power
 
+SIGNOFF_R13_CHECKS = flat-timing-r13 scan-flush-r13 xcheck-r13 r13-routed-check r13-lef-check r13-spare-check \
+  r13-hold-check targets-check-r13 r13-probe r13-bank-power
+
 # after a change that moves the main figures: make signoff SIGNOFF_FLAGS=--record, then commit
 # runs/signoff.csv
 SIGNOFF_FLAGS ?=
 
 # the layouts of every release: the frozen design, release 1.0's change on its routed partition and the
-# top judged again with it, release 1.1's change on both of release 1.0's routed databases, and release
-# 1.2 laid out anew at both levels
+# top judged again with it, release 1.1's change on both of release 1.0's routed databases, release 1.2
+# laid out anew at both levels, and release 1.3 laid out anew with spare cells
 .PHONY: layouts
 layouts:
 	$(MAKE) --no-print-directory bank-abstract
@@ -96,6 +108,8 @@ layouts:
 	$(MAKE) --no-print-directory r11-top-abstract
 	$(MAKE) --no-print-directory r12-bank-abstract
 	$(MAKE) --no-print-directory r12-top-abstract
+	$(MAKE) --no-print-directory r13-bank-abstract
+	$(MAKE) --no-print-directory r13-top-abstract
 
 # the sign-off command on configurations $(1), then the project's checks $(2); every one runs, and any
 # failure fails the target
@@ -110,8 +124,13 @@ define signoff_runs
 	exit $$status
 endef
 
-# the sign-off of the current release, 1.2
+# the sign-off of the current release, 1.3
 signoff: layouts
+	$(call signoff_runs,kvc_bank_r13 kvc_top_r13,$(SIGNOFF_R13_CHECKS))
+
+# the sign-off of release 1.2, whose configurations stay as they were released
+.PHONY: signoff-1.2
+signoff-1.2: layouts
 	$(call signoff_runs,kvc_bank_r12 kvc_top_r12,$(SIGNOFF_R12_CHECKS))
 
 # the sign-off of release 1.1, whose configurations stay as they were released

@@ -625,7 +625,109 @@ fault of the top bench.
        ``bench_top_drain.patch``).
      - Top bench ``+test=random +seed=3`` in the simulator fails before the
        patch and passes after it. ``make test-r12`` runs every top bench run
-       of release 1.2 in the simulator as well.
+       of release 1.2 in the simulator as well, and CI runs them with
+       release 1.3's added runs in ``make test-r13``.
+   * - R38
+     - serious
+     - Release 1.4, with the change taken as every register whose next
+       state differs and its fan-in cone from the new synthesis. The
+       release 1.4 RTL, synthesized by the same script, changes the whole
+       netlist (53,345 cells become 53,053, and the worst path moves to
+       another unit). The registers whose next state changes are 16
+       ``tokens``, 3 ``token_write``, 4 ``token_count``,
+       ``overrun_pending``, ``report_word1[1]`` and the new register, and
+       their cones hold 200 cells of 28 kinds (16 AO32, 5 XOR2, 3 XNOR2,
+       3 MAJ, a full adder), against 13 logic cells and one XOR2 in a
+       spare group.
+     - The change is built as a patch on the routed netlist, at cut points
+       where the new function is an old net combined with CTRL bit 1, and
+       the patch is proved equal to the new synthesis. Existing cells on
+       the paths stay, hold delay cells included. The plan's steps say so
+       (floorplan of the top, Metal-only changes); worked through, the
+       change takes one spare flip-flop and eight gates in two groups.
+     - Release 1.4, not yet made: equivalence of the patched routed netlist
+       with the new synthesis, and the record's list of spare cells used
+   * - R39
+     - moderate
+     - Release 1.4. The fan-in cones of registers leave out clock-gate
+       enables. In the new synthesis the enable of
+       ``u_report.u_overrun_gate`` takes the new register. With bit 1 at
+       0, no report waiting and an overrun of slot 5 beat 2, the RTL keeps
+       ``overrun_pending_slot`` while a netlist patched by register cones
+       loads 5. Equivalence fails at 11 registers although no port
+       differs.
+     - Clock-gate enables count as part of the change. A cut at the
+       ``overrun_valid`` net, ahead of both the report logic and the
+       gate's enable, covers them.
+     - Release 1.4, not yet made: equivalence with the new synthesis
+   * - R40
+     - serious
+     - Release 1.4. The routing step as planned cannot keep V5 and above.
+       A changed net loses all its wire: in a trial on a routed partition,
+       destroying the wires of two changed nets removed 45 M6 segments and
+       62 V5 cuts. Lowering the router's top layer to M5 on the database
+       rerouted 2,296 nets, cut V5 from 9,237 to 461 cuts and left 2,019
+       violations after 849 s.
+     - Cut points are chosen on nets with no wire above M5, and a net that
+       must be cut keeps its other segments. The changed nets are routed in
+       a scratch session from the DEF with every other net and every kept
+       segment held as special wires, and the new wiring is spliced into
+       the DEF. The router's top layer is never lowered on the database.
+       The plan's steps say so.
+     - Release 1.4, not yet made: the sign-off's ``frozen`` comparison
+       with base layers and every layer from V5 up, and a comparison by
+       layer in the run record
+   * - R41
+     - moderate
+     - Release 1.4. The plan named only the change's new test, but the
+       locked top bench fails on the release 1.4 RTL. In ``+test=packets``
+       the first read of CTRL after reset returns 0x3 where 0x1 is
+       expected, and the test's later write of 0x1 clears bit 1, so its
+       fill without a credit gives no report and the run ends with
+       responses pending. ``+test=random`` fails on seeds 1 and 2 with 14
+       and 20 CTRL read errors.
+     - Release 1.4's bench patch changes the bench's model of CTRL (the
+       value read, and bit 1 gating the expected overrun report), as
+       release 1.1's bench patches changed checks. The reference model
+       takes bit 1.
+     - Release 1.4, not yet made: every top bench run on its RTL and routed
+       netlist, and the reference model's tests
+   * - R42
+     - moderate
+     - Release 1.4. The plan left open when a CTRL write takes effect
+       against an overrun. A write word accepted in cycle p gives the
+       configuration write in p + 1, so bit 1 is new from p + 2. A beat
+       without a credit in cycle t gives ``overrun_valid`` in t + 1.
+       Gating in the report uses the new value for t >= p + 1, and gating
+       at the fill input for t >= p + 2, so a beat in p + 1 is reported by
+       one and not by the other.
+     - The interface states the rule: beats sent up to the cycle in which
+       the write word is accepted follow the old value, beats sent after
+       the data report of a following CTRL read follow the new value, and
+       the outcome between the two is free. The specification names the
+       gated register.
+     - Release 1.4, not yet made: a directed bench run with beats at p,
+       p + 1, p + 2 and after the read, judging only the fixed outcomes
+   * - R43
+     - minor
+     - Release 1.3. The top's floorplan said that the spare flip-flops hang
+       on ``clk`` next to the root. The tree builder makes them leaves: in
+       release 1.3's partition after the tree all 36 sit on 20 leaf nets.
+       A register clocked at the root (3 to 17 ps) launching into
+       ``u_fill.overrun_valid`` (254.5 ps at FF) would miss hold by about
+       200 ps.
+     - The text is corrected: the spare flip-flops are sinks of the tree
+       like any ungated register.
+     - Flat timing of release 1.3 at FF; release 1.4's flat timing
+   * - R44
+     - minor
+     - Release 1.3. The partition's floorplan cited a check of the spare
+       groups that did not exist yet, so a group missing a cell or a
+       flip-flop off its chain would have gone unnoticed.
+     - ``flow/checks/spare_check.py``, seen to fail on a group with a cell
+       removed, an input off its tie, a flip-flop off its chain and a cell
+       out of reach (unit tests), runs in release 1.3's routed checks.
+     - ``make r13-spare-check``; the unit tests of the check
 
 Checked and found sound: each gate's enable covers its registers' load
 condition, or closes only in cycles where the registers would load their own

@@ -297,6 +297,67 @@ it starts and ends at the front edge. The RTL reads no scan input and ties
 the scan outputs low, so the stitching also gives each scan port a buffer of
 its own and removes the tie cells.
 
+Spare cells
+-----------
+
+From release 1.3 the partition holds spare cells, so that a fix found after
+tape-out can be made in metal alone. They come in groups of 16 cells with
+1.72 um2 of area, all in the RVT flavour:
+
+.. list-table:: One spare group
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - cell
+     - count
+     - inputs
+   * - ``SDFHx1`` (scan flip-flop)
+     - 1
+     - CLK on ``clk`` ahead of the tree, SE on ``scan_en``, SI on its
+       chain, D tied
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - tied
+   * - ``AOI21x1``, ``OAI21x1``, ``AND2x2``, ``OR2x2``, ``XOR2x1``
+     - 1 each
+     - tied
+   * - ``INVx2``
+     - 2
+     - tied
+   * - ``BUFx8``
+     - 1
+     - tied
+   * - ``TIELOx1``
+     - 3
+     - none; the first holds the flip-flop's D, the inverters, the buffer
+       and the XOR, the second the NAND and NOR gates, the third the rest
+
+Every input is held low by a tie cell of its own group, so a change rewires
+an input by moving it off a tie net, and the outputs are left open. The
+flip-flop is a sink of the built clock tree and a link of a scan chain, so
+using it changes neither. The gates, the tie cells and their nets are
+marked do-not-touch, so that no repair sizes or removes them. The flip-flop
+is not, because the tree builder stops on a do-not-touch sink.
+
+The groups are added after global placement
+(``flow/scripts/spare_cells.tcl``), before the scan chains are stitched,
+and the detailed placer legalizes them with the logic. The core is cut
+into squares of one pitch, and each square that holds a row gets a group at
+the row point nearest its centre. The pitch is the smaller of two values:
+the one that makes the groups 2.2% of the standard-cell area as globally
+placed, and the one that keeps every cell within 30 um of a group (the
+half-diagonal of a square, less 4 um for a group's spread). In the
+partition the share decides: 36 groups on a 19.4 um grid, 576 cells and
+61.9 um2, which is 2.1% of the standard-cell area and adds about one point
+of utilization. Instances are named ``spare_<group>_<role><n>``, for example
+``spare_017_nand1``, the ties ``spare_<group>_tie<n>`` and their nets
+``spare_<group>_low<n>``.
+
+``flow/checks/spare_check.py`` reads a placed or routed DEF and checks that
+every group is complete and tied, that its flip-flop is clocked and on a
+chain, that the groups take 1.5% to 3% of the standard-cell area, and that
+every standard cell lies within 30 um of the centre of a complete group.
+
 Clock tree and routing
 ----------------------
 

@@ -353,6 +353,58 @@ them, and on the sixth route such links took most of the top's 8,515 hold
 buffers; with the branches kept together the seventh route has 4,102. The two flip-flops of the reset synchronizer have an
 asynchronous clear and no scan twin, and stay out of the chains.
 
+Spare cells
+-----------
+
+From release 1.3 the top holds the same spare groups as the partition (see
+the partition's floorplan, Spare cells), added by the same script after
+global placement and before the chains 16 to 19 are stitched. The grid
+covers every row of the top, the channels between the partitions included,
+so that repair buffers there also have a group in reach. At the top the
+share decides the pitch as well: about 140 groups on a grid of about 25 um,
+2.2% of the standard-cell area as globally placed. The spare flip-flops are
+placed on ``clk`` before the tree is built, so the tree builder makes them
+leaves like any ungated register, and they join the chain that passes them.
+
+Metal-only changes
+------------------
+
+A change after tape-out keeps every cell where it is and changes only wires
+and vias from M1 to M5. The spare cells give the new logic. Release 1.4 is
+made this way on release 1.3's routed top, and the next change follows the
+same steps:
+
+#. The changed RTL is synthesized with the same script and constraints as
+   the released one. Synthesis restructures far more than the change (the
+   whole netlist differs), so its cones are not copied. The change is
+   written instead as a patch on the routed netlist, at cut points where the
+   new function is an existing net combined with the new logic, clock-gate
+   enables included, and the patched netlist is proved equal to the new
+   synthesis. Existing cells on the changed paths stay, hold buffers
+   included.
+#. The patch is written in the gates that a group offers (NAND, NOR, AOI,
+   OAI, AND, OR, XOR, inverter, buffer), and each gate and new register is
+   mapped onto a free spare of that kind, taking the groups nearest to the
+   nets that the change reads and drives. A new register takes a spare
+   flip-flop, whose clock and chain stay as they are, and its D input leaves
+   the tie net. A used gate's inputs leave their tie net, and its output
+   drives the net that the change gives it.
+#. Cut points are chosen on nets with no wire above M5, and only the
+   changed connections lose their wires. The changed nets are routed in a
+   session of their own from the DEF, with every other net held as special
+   wires and the router limited to M1 to M5, and their new wiring is
+   spliced into the DEF. The router's top layer is never lowered on the
+   database, which would reroute every net that reaches above it.
+#. The routed database, its GDS and netlist are written as a new stage,
+   and the change is judged like the earlier ones: equivalence of the routed
+   netlist with the changed RTL, the bench with the change's new test on the
+   routed netlist, the scan flush through the chain that holds the used
+   flip-flop, flat timing at SS and FF in both modes, the four-state check,
+   and the sign-off's comparison with the start database, which keeps the
+   cells and their places, the clock tree, the pins and the outline, and
+   every shape from V5 up. The record names each mask that the change
+   touched and each spare cell that it used.
+
 Routing results
 ---------------
 

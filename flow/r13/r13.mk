@@ -36,7 +36,7 @@ R13_BANK_VARS = BANK_BUILD=$(R13_BANK_BUILD) BANK_RTL="$(R13_BANK_RTL)" POST_GLO
   POST_PDN_TCL=$(R12_BANK_FOOT) BANK_CHANNEL_FOOT=$(R12_BANK_CHANNEL_FOOT) BANK_DONT_USE="$(R13_DONT_USE)" \
   BUFFER_PORTS_ARGS="-buffer_cell $(R12_BANK_PORT_BUFFER)" POST_CTS_TCL=$(R13_SCRIPTS)/post_cts_r13.tcl \
   POST_CTS_BASE=post_cts.tcl PRE_GLOBAL_ROUTE_TCL=$(R13_SCRIPTS)/hold_delay_cells.tcl \
-  HOLD_DELAY_CELLS="$(R13_HOLD_DELAY_CELLS)" $(R13_SPARE_VARS) \
+  HOLD_DELAY_CELLS="$(R13_HOLD_DELAY_CELLS)" $(R13_SPARE_VARS) HOLD_SLACK_MARGIN=$(R13_BANK_HOLD_MARGIN) \
   BANK_HOOKS="$(filter-out %/bank_scan_stitch.tcl,$(BANK_HOOKS)) $(R12_BANK_STITCH) $(R12_BANK_FOOT) $(R13_BANK_PLACE) \
     $(R13_COMMON_HOOKS)"
 
@@ -62,8 +62,89 @@ R13_TOP_VARS = TOP_BUILD=$(R13_TOP_BUILD) TOP_RTL="$(R13_TOP_RTL)" TOP_BANK_ABST
   TOP_EARLY_HOLD_PS=45 TOP_DONT_USE="$(R13_DONT_USE)" BUFFER_PORTS_ARGS="-buffer_cell $(R12_TOP_PORT_BUFFER)" \
   TOP_SCAN_BY_BRANCH=$(R12_TOP_SCAN_BY_BRANCH) TOP_GRT_SETTINGS=$(R13_SCRIPTS)/top_grt_r13.tcl \
   TOP_UPPER_ADJUSTMENT=$(R12_TOP_UPPER_ADJUSTMENT) POST_GLOBAL_PLACE_TCL=$(R13_TOP_PLACE) \
-  HOLD_DELAY_CELLS="$(R13_HOLD_DELAY_CELLS)" $(R13_SPARE_VARS) TOP_PNR_FLOW_VARS="$(R13_TOP_PNR_FLOW_VARS)"
+  HOLD_DELAY_CELLS="$(R13_HOLD_DELAY_CELLS)" $(R13_SPARE_VARS) HOLD_SLACK_MARGIN=$(R13_TOP_HOLD_MARGIN) \
+  TOP_PNR_FLOW_VARS="$(R13_TOP_PNR_FLOW_VARS)"
 
 .PHONY: r13-top-synth r13-top-place r13-top-cts r13-top-grt r13-top-route r13-top-abstract
 r13-top-synth r13-top-place r13-top-cts r13-top-grt r13-top-route r13-top-abstract: r13-top-%: r13-src
 	$(MAKE) --no-print-directory top-$* $(R13_TOP_VARS)
+
+# CI: the partition through placement with its equivalence, and the early sign-off of both levels
+.PHONY: r13-bank-equivalence r13-bank-early r13-top-early
+r13-bank-equivalence: r13-bank-place
+	$(MAKE) --no-print-directory bank-equivalence $(R13_BANK_VARS)
+
+r13-bank-early: r13-bank-place
+	cd $(R13_ROOT) && $(SIGNOFF) run signoff/kvc_bank_r13.toml --early $(R13_BANK_RESULTS)/3_place.def \
+	  --out build/r13/bank_early
+
+r13-top-early: r13-src
+	$(MAKE) --no-print-directory top-early $(R13_TOP_VARS) TOP_EARLY_CONFIG=signoff/kvc_top_r13.toml \
+	  TOP_EARLY_OUT=build/r13/top_early
+
+# the project's own checks on release 1.3's layouts and sign-off reports
+R13_SIGNOFF_BANK = $(R13_ROOT)/build/signoff/kvc_bank_r13
+R13_SIGNOFF_TOP = $(R13_ROOT)/build/signoff/kvc_top_r13
+R13_CHECKS_BUILD = $(R13_BUILD)/checks
+
+.PHONY: flat-timing-r13 scan-flush-r13 xcheck-r13 r13-routed-check r13-lef-check r13-spare-check targets-check-r13 \
+  r13-probe r13-bank-power
+flat-timing-r13:
+	$(MAKE) --no-print-directory flat-timing FLAT_BANK_OUT=$(R13_SIGNOFF_BANK) FLAT_TOP_OUT=$(R13_SIGNOFF_TOP) \
+	  FLAT_BUILD=$(R13_BUILD)/flat
+
+scan-flush-r13:
+	$(MAKE) --no-print-directory scan-flush SCAN_BANK_NETLIST=$(R13_BANK_RESULTS)/6_final.v \
+	  SCAN_TOP_NETLIST=$(R13_TOP_RESULTS)/6_final.v SCAN_BUILD=$(R13_BUILD)/scan_sim
+
+xcheck-r13:
+	$(MAKE) --no-print-directory xcheck-netlist SCAN_BANK_NETLIST=$(R13_BANK_RESULTS)/6_final.v \
+	  SCAN_TOP_NETLIST=$(R13_TOP_RESULTS)/6_final.v XCHECK_BUILD=$(R13_BUILD)/xcheck
+
+r13-routed-check:
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/floorplan_check.py --def $(R13_BANK_RESULTS)/6_final.def \
+	  --config $(BANK_FLOW_DIR)/config.mk --routed
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/top_floorplan_check.py --def $(R13_TOP_RESULTS)/6_final.def \
+	  --lef $(R13_BANK_ABSTRACT)/kvc_bank.lef --corner "$(TOP_INNER_CORNER)" --routed --bank-def $(R13_BANK_RESULTS)/6_final.def
+
+# the new layouts keep release 1.2's outline and pins at both levels, so they drop into the chip in its place
+r13-lef-check:
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/lef_compare.py --macro kvc_bank --released $(R12_BANK_ABSTRACT)/kvc_bank.lef \
+	  --new $(R13_BANK_ABSTRACT)/kvc_bank.lef
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/lef_compare.py --macro kvc_top --released $(R12_TOP_ABSTRACT)/kvc_top.lef \
+	  --new $(R13_TOP_ABSTRACT)/kvc_top.lef
+
+# the spare groups of both routed levels: complete, tied, clocked and chained, their share of the standard-cell
+# area, and the reach from every cell to a complete group
+R13_TOP_MACRO_LEFS = $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeregfile_128x64.lef)
+r13-spare-check:
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/spare_check.py --def $(R13_BANK_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/spare_check.py --def $(R13_TOP_RESULTS)/6_final.def \
+	  --lef $(R13_BANK_ABSTRACT)/kvc_bank.lef $(addprefix --lef ,$(R13_TOP_MACRO_LEFS))
+
+targets-check-r13:
+	mkdir -p $(R13_CHECKS_BUILD)
+	rm -f $(R13_CHECKS_BUILD)/hazard_timing.txt
+	$(if $(wildcard $(R13_TOP_RESULTS)/6_final.odb),cd $(R13_ROOT) && TOP_ODB=$(R13_TOP_RESULTS)/6_final.odb \
+	  TOP_SPEF=$(R13_TOP_RESULTS)/6_final.spef \
+	  TOP_MACRO_LIBS="$(filter-out $(TOP_BANK_VIEWS)/%,$(TOP_MACRO_LIBS)) $(R13_BANK_ABSTRACT)/kvc_bank_ss.lib" \
+	  $(PNR_RUN) flow/checks/hazard_timing.tcl > $(R13_CHECKS_BUILD)/hazard_timing.txt 2>&1)
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/targets_check.py --timing $(R13_CHECKS_BUILD)/hazard_timing.txt \
+	  --bank-report build/signoff/kvc_bank_r13/report.json --top-report build/signoff/kvc_top_r13/report.json \
+	  $$(for log in build/signoff/kvc_top_r13/bench/*.log; do echo --bench-log $$log; done)
+
+r13-probe: r13-src
+	cd $(R13_ROOT) && $(BENCH_SIM) --design designs/kvc_top_r13.json --top kvc_probe_top \
+	  --file build/r13/src/tb/kvc_tb_probe.sv --run +test=age_limit --run +test=hazards --run +test=wait_limits \
+	  --out $(R13_BUILD)/probe
+
+r13-bank-power: r13-src
+	cd $(R13_ROOT) && $(SIGNOFF) run signoff/kvc_bank_r13_workload.toml --only power --out build/signoff/kvc_bank_r13_workload
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/partition_power.py --report build/signoff/kvc_bank_r13_workload/report.json \
+	  --config signoff/kvc_top_r13.toml
+
+# hold repair cells of both routed levels: every delay cell and every cell named as a hold buffer
+r13-hold-check:
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/hold_cells.py --netlist $(R13_BANK_RESULTS)/6_final.v --level partition --max 500
+	cd $(R13_ROOT) && $(PYTHON) flow/checks/hold_cells.py --netlist $(R13_TOP_RESULTS)/6_final.v --level top --max 1400

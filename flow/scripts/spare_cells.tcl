@@ -1,7 +1,7 @@
 # spare groups on a square grid over the rows, added after global placement so that the detailed
 # placer legalizes them with the logic. Every input is tied low by a tie cell of its own group, the
-# outputs stay open, and the flip-flop takes the root clock and the scan enable; the chains are
-# stitched by the step after, so the flip-flop joins a chain by its place.
+# outputs stay open, and the flip-flop takes the root clock and the scan enable; its output gets a net
+# for the chains, which the step after stitches, so the flip-flop joins a chain by its place.
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -148,7 +148,9 @@ foreach anchor $anchors {
           default {$iterm connect [dict get $ties $role]}
         }
       }
-      if {$role ne "flop"} {
+      if {$role eq "flop"} {
+        [$cell findITerm QN] connect [odb::dbNet_create $block ${group}_${role}${n}_chain]
+      } else {
         $cell setDoNotTouch 1
       }
       lappend placed $cell
