@@ -17,6 +17,7 @@ include flow/eco/r11.mk
 include flow/r12/r12.mk
 include flow/r12/measure.mk
 include flow/r13/r13.mk
+include flow/r13/bench.mk
 
 .PHONY: help test test-function test-eco test-r11 test-r12 test-r13 test-sim test-unit test-flow test-early test-checks signoff handoff
 
@@ -66,7 +67,7 @@ test-r13: r13-src
 test-sim: xcheck
 	$(BENCH_SIM) --out $(BUILD)/ci/bench_sim
 
-test-unit:
+test-unit: r13-match
 	$(PYTHON) -m pytest -q tests
 
 test-flow: bank-place bank-equivalence r13-bank-equivalence
