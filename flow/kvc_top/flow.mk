@@ -60,7 +60,9 @@ TOP_NETLIST = $(TOP_SYNTH)/kvc_top.v
 .PHONY: top-synth
 top-synth: $(TOP_NETLIST)
 
-$(eval $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LEF)))
+# synthesis times the partition by its slow view, so that view joins the inputs
+$(eval $(call content_stamp,$(TOP_BUILD)/stamps/synth.md5,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT) $(TOP_BANK_LEF) \
+  $(TOP_BANK_VIEWS)/kvc_bank_ss.lib))
 
 $(TOP_NETLIST): $(TOP_BUILD)/stamps/synth.md5
 	mkdir -p $(TOP_SYNTH)
