@@ -128,3 +128,17 @@ max = 7
 [[goal]]
 figure = "power_mw"
 max = 95.7
+
+# the tests that release 1.3 adds for the mutants that survived release 1.2 (review R33 and R34), each
+# seen to catch its mutant planted in the release's sources
+[[fault]]
+name = "match_lowest"
+patch = "tests/cases/fault_match_lowest.patch"
+build = "make r13-src"
+command = "make r13-match"
+says = "FAIL seed=1"
+
+[[fault]]
+patch = "tests/cases/fault_fill_record.patch"
+build = "make r13-src"
+fails = "bench:run/test=hazards"

@@ -9,9 +9,14 @@ R13_HOLD_DELAY_CELLS = HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t
 # to a group, less the group's own spread
 R13_SPARE_VARS = SPARE_PREFIX=spare_ SPARE_FLAVOUR=R SPARE_SHARE=0.022 SPARE_REACH=30 SPARE_SPREAD=4
 
-# hold repair aims at 5 ps of slack in the partition and 6 ps in the top, not the frozen 10. At 10 the
-# partition's input ports took 257 chains of delay cells and hold buffers (564 cells with the macros'
-# inputs), on a budget of 30 ps for the earliest input, and the top took 1,466 cells by global route. The
-# partition's last repair is at global route; the top's is on the routed database, at 5 ps.
+# the partition's hold repair aims at 5 ps of slack, not the frozen 10: at 10 its input ports took 257
+# chains of delay cells and hold buffers (564 cells with the macros' inputs), on a budget of 30 ps for the
+# earliest input, and at 5 the count fell to 439. The top keeps 10: at 6 its early clocking of the
+# registers that capture partition outputs moved other gates, and global route took 3,453 hold cells.
 R13_BANK_HOLD_MARGIN = 5
-R13_TOP_HOLD_MARGIN = 6
+R13_TOP_HOLD_MARGIN = 10
+
+# the top's port buffers are the smallest regular buffer, not release 1.2's BUFx3 in SLVT: with the faster
+# cell the fill input's entries, whose clock gates have no room to move up the tree, took 698 hold cells
+# behind the fill data ports and the top 3,448 in all at global route; with this one 445 and 1,374
+R13_TOP_PORT_BUFFER = BUFx2_ASAP7_75t_R
