@@ -30,7 +30,7 @@ help:
 	@echo "make signoff-1.2 the same layouts, and the sign-off of release 1.2"
 	@echo "make signoff-1.1 the same layouts, and the sign-off of release 1.1"
 	@echo "make signoff-1.0 the same layouts, and the sign-off of the frozen design and of release 1.0"
-	@echo "make handoff     the hand-off views of both levels in build/handoff"
+	@echo "make handoff     the hand-off views of both levels of release 1.3 in build/handoff"
 
 test: test-function test-eco test-r11 test-r13 test-sim test-unit test-flow test-early test-checks
 
@@ -156,13 +156,21 @@ BANK_HANDOFF_ABSTRACT ?= $(BANK_ABSTRACT)
 TOP_HANDOFF_RESULTS ?= $(TOP_RESULTS)
 TOP_HANDOFF_ABSTRACT ?= $(TOP_ABSTRACT)
 
-.PHONY: handoff-pack
-# the hand-off of the current release, 1.2: both levels as laid out anew, and the release's RTL patches
+.PHONY: handoff-pack handoff-1.2
+# the hand-off of the current release, 1.3: both levels as laid out anew with spare cells, and the RTL
+# patches of releases 1.0 to 1.2, which release 1.3 keeps
 handoff:
+	$(MAKE) --no-print-directory r13-top-abstract
+	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(R13_BANK_RESULTS) \
+	  BANK_HANDOFF_ABSTRACT=$(R13_BANK_ABSTRACT) TOP_HANDOFF_RESULTS=$(R13_TOP_RESULTS) \
+	  TOP_HANDOFF_ABSTRACT=$(R13_TOP_ABSTRACT) HANDOFF_R12=1 HANDOFF_SPARES=1
+
+# the hand-off of release 1.2
+handoff-1.2:
 	$(MAKE) --no-print-directory r12-top-abstract
 	$(MAKE) --no-print-directory handoff-pack BANK_HANDOFF_RESULTS=$(R12_BANK_RESULTS) \
 	  BANK_HANDOFF_ABSTRACT=$(R12_BANK_ABSTRACT) TOP_HANDOFF_RESULTS=$(R12_TOP_RESULTS) \
-	  TOP_HANDOFF_ABSTRACT=$(R12_TOP_ABSTRACT) HANDOFF_R12=1
+	  TOP_HANDOFF_ABSTRACT=$(R12_TOP_ABSTRACT) HANDOFF=$(BUILD)/handoff_r12 HANDOFF_R12=1
 
 # the hand-off of release 1.1: both changed levels, their databases and the change's scripts and patches
 .PHONY: handoff-1.1
@@ -244,6 +252,15 @@ handoff-pack:
 	  $(call handoff_put,rtl_patches/rtl_r12.patch,eco/r1.2/rtl.patch,release 1.2's change after release 1.1's) && \
 	  $(call handoff_put,rtl_patches/rtl_r12_move.patch,eco/r1.2/rtl_move.patch,release 1.2's move generator gates) && \
 	  $(call handoff_put,rtl_patches/rtl_r12_units.patch,eco/r1.2/rtl_units.patch,release 1.2's unit gates))
+	$(if $(HANDOFF_SPARES),$(PYTHON) flow/checks/spare_check.py --def $(BANK_HANDOFF_RESULTS)/6_final.def \
+	  --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef --map $(HANDOFF)/kvc_bank/kvc_bank.spares.csv && \
+	  printf '%s\t%s\t%s\n' kvc_bank/kvc_bank.spares.csv "flow/checks/spare_check.py: spare groups, their centres and state" \
+	  $(BANK_HANDOFF_RESULTS)/6_final.def >> $(HANDOFF_LOGS)/manifest && \
+	  $(PYTHON) flow/checks/spare_check.py --def $(TOP_HANDOFF_RESULTS)/6_final.def --lef $(BANK_HANDOFF_ABSTRACT)/kvc_bank.lef \
+	  $(addprefix --lef $(FLOW_HOME)/platforms/asap7/lef/,fakeram7_256x32.lef fakeregfile_128x64.lef) \
+	  --map $(HANDOFF)/kvc_top/kvc_top.spares.csv $(HANDOFF_SPARES_USED) && \
+	  printf '%s\t%s\t%s\n' kvc_top/kvc_top.spares.csv "flow/checks/spare_check.py: spare groups, their centres and state" \
+	  $(TOP_HANDOFF_RESULTS)/6_final.def >> $(HANDOFF_LOGS)/manifest)
 	{ printf 'packed at commit %s%s\n' $$(git rev-parse --short HEAD) "$$(git diff --quiet HEAD || echo ', with changes not committed')"; \
 	  printf 'file\tmd5\tbuilt by\tfrom\n'; \
 	  while IFS=$$'\t' read -r file how source; do \

@@ -74,7 +74,7 @@ reason = "the top's scan flops are swapped in after the floorplan and its chains
 [power]
 # each partition draws what release 1.3's partition draws under the top bench's workload (make r13-bank-power,
 # which fails when this value is more than 2% from its measurement); release 1.2's drew 18.515 mW
-macro_mw.kvc_bank = 18.515
+macro_mw.kvc_bank = 18.547
 sources.VDD = [
   ["M9", 4.19, 15.5], ["M9", 54.194, 15.5], ["M9", 104.198, 15.5], ["M9", 154.202, 15.5],
   ["M9", 204.206, 15.5], ["M9", 254.21, 15.5], ["M9", 304.214, 15.5], ["M9", 354.218, 15.5],

@@ -63,3 +63,12 @@ def test_share_outside_its_range_fails():
     result = subprocess.run([sys.executable, str(CHECK), "--def", str(CASE)], capture_output=True, text=True)
     assert result.returncode == 1
     assert "outside" in result.stdout
+
+
+def test_map_lists_each_group_with_its_state(tmp_path):
+    spare_map = tmp_path / "spares.csv"
+    code, out = run(CASE, "--map", str(spare_map))
+    assert code == 0, out
+    lines = spare_map.read_text().splitlines()
+    assert lines[0] == "group,x_um,y_um,state,cells"
+    assert lines[1].startswith("spare_000,") and ",complete," in lines[1]

@@ -29,7 +29,7 @@ def lef_paths(extra):
     return [os.path.join(platform, "asap7sc7p5t_28_%s_1x_220121a.lef" % flavour) for flavour in ("R", "L", "SL")] + extra
 
 
-def check(design, masters, prefix, share_range, reach_um, used_allowed):
+def check(design, masters, prefix, share_range, reach_um, used_allowed, map_path=None):
     dbu = design["dbu"]
     components = design["components"]
     pins_of = defaultdict(dict)
@@ -151,6 +151,17 @@ def check(design, masters, prefix, share_range, reach_um, used_allowed):
             failures.append("%s lies %s um from the nearest complete group, over %.1f um" % (
                 worst[1], "over %.0f" % reach_um if worst[0] == float("inf") else "%.1f" % worst[0], reach_um))
 
+    if map_path:
+        with open(map_path, "w") as spare_map:
+            spare_map.write("group,x_um,y_um,state,cells\n")
+            for group in sorted(groups):
+                points = [entry[2] for entries in groups[group].values() for entry in entries]
+                names = sorted(entry[0] for entries in groups[group].values() for entry in entries)
+                state = "complete" if group in complete else "used" if any(
+                    name in used for name in names) else "incomplete"
+                spare_map.write("%s,%.2f,%.2f,%s,%s\n" % (
+                    group, sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points),
+                    state, " ".join(name for name in names if name in used) or len(names)))
     print("spare groups %d (%d complete, %d cells used)" % (len(groups), len(complete), len(used)))
     print("spare area %.2f um2 of %.2f um2 of standard cells, %.2f%%" % (spare_area, cell_area, 100 * share))
     if centres:
@@ -169,13 +180,14 @@ def main():
     parser.add_argument("--share-max", type=float, default=0.03)
     parser.add_argument("--reach", type=float, default=30.0, help="um from every cell to a complete group")
     parser.add_argument("--used-allowed", action="store_true", help="a metal-only change has used some cells")
+    parser.add_argument("--map", help="CSV of every group's centre and state")
     args = parser.parse_args()
     try:
         design = read_def(args.def_file)
         if not design["components"]:
             raise Fault("%s holds no component" % args.def_file)
         failures = check(design, read_lef(lef_paths(args.lef)), args.prefix, (args.share_min, args.share_max),
-                         args.reach, args.used_allowed)
+                         args.reach, args.used_allowed, args.map)
     except (Fault, OSError) as error:
         print("FAIL %s" % error)
         return 1
