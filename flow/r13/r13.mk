@@ -148,3 +148,10 @@ r13-bank-power: r13-src
 r13-hold-check:
 	cd $(R13_ROOT) && $(PYTHON) flow/checks/hold_cells.py --netlist $(R13_BANK_RESULTS)/6_final.v --level partition --max 500
 	cd $(R13_ROOT) && $(PYTHON) flow/checks/hold_cells.py --netlist $(R13_TOP_RESULTS)/6_final.v --level top --max 1400
+
+# the routed top with its spare groups marked, for the run record
+PYTHON_EXE ?= python3
+.PHONY: r13-spare-picture
+r13-spare-picture:
+	cd $(R13_ROOT) && $(PYTHON_EXE) flow/scripts/spare_picture.py --def $(R13_TOP_RESULTS)/6_final.def \
+	  --lef $(R13_BANK_ABSTRACT)/kvc_bank.lef $(addprefix --lef ,$(R13_TOP_MACRO_LEFS)) --out $(R13_BUILD)/top_spares.png
