@@ -61,6 +61,20 @@ kvc_bank_r12,setup_slack_ns,0.118294
 kvc_bank_r12,synth_cells,10917
 kvc_bank_r12,timed_endpoints,31814
 kvc_bank_r12,wire_length_um,207239
+kvc_bank_r13,bench_fill_wait_cycles,4
+kvc_bank_r13,bench_move_wait_cycles,6
+kvc_bank_r13,cell_area_um2,3005.68
+kvc_bank_r13,core_area_um2,16422.9
+kvc_bank_r13,die_area_um2,17322.4
+kvc_bank_r13,excepted_endpoints,0
+kvc_bank_r13,exceptions,1
+kvc_bank_r13,hold_slack_ns,0.009505
+kvc_bank_r13,period_ns,1
+kvc_bank_r13,power_mw,24.0154
+kvc_bank_r13,setup_slack_ns,0.120688
+kvc_bank_r13,synth_cells,10917
+kvc_bank_r13,timed_endpoints,31922
+kvc_bank_r13,wire_length_um,205815
 kvc_top,bench_att_read_cycles,7
 kvc_top,bench_fill_cycles_per_beat,1
 kvc_top,bench_path16_cycles,32
@@ -132,3 +146,21 @@ kvc_top_r12,setup_slack_ns,0.029926
 kvc_top_r12,synth_cells,53339
 kvc_top_r12,timed_endpoints,58202
 kvc_top_r12,wire_length_um,1.37191e+06
+kvc_top_r13,bench_att_read_cycles,7
+kvc_top_r13,bench_fill_cycles_per_beat,1
+kvc_top_r13,bench_held_fill_cycles,46
+kvc_top_r13,bench_path16_cycles,32
+kvc_top_r13,bench_starved_path_cycles,281
+kvc_top_r13,cell_area_um2,10511.7
+kvc_top_r13,core_area_um2,172633
+kvc_top_r13,die_area_um2,172633
+kvc_top_r13,excepted_endpoints,48
+kvc_top_r13,exceptions,8
+kvc_top_r13,hold_slack_ns,0.009836
+kvc_top_r13,max_delays_ns,11
+kvc_top_r13,period_ns,1
+kvc_top_r13,power_mw,95.3029
+kvc_top_r13,setup_slack_ns,0.017537
+kvc_top_r13,synth_cells,52884
+kvc_top_r13,timed_endpoints,58478
+kvc_top_r13,wire_length_um,1.38187e+06
