@@ -5,24 +5,82 @@ Integration of kvc_top
 runs at 1.0 GHz on one clock, ``clk``, with one reset, ``rst_n``, and holds
 four instances of the hardened partition ``kvc_bank``. The ports and their
 protocols are given in the interface specification (Interface of kvc_top).
-The hand-off is that of release 1.2: release 1.1's function with clock gates
-on the registers that hold their value in most cycles and on every SRAM
-macro's clock (specification, Clock gating), laid out anew at both levels
-with release 1.1's outline, pins and floorplan, so that it takes release
-1.1's place in the chip. ``make handoff`` writes it into ``build/handoff``
-with the views of both levels, so that the chip can time the block by its
-own views or flat with the partitions. ``make handoff-1.1``, ``make
-handoff-eco`` and ``make handoff-frozen`` still pack release 1.1, release
-1.0 and the frozen design into ``build/handoff_r11``, ``build/handoff_eco``
-and ``build/handoff_frozen``.
+The hand-off is that of release 1.3: release 1.2's function laid out anew
+at both levels with spare cells, on release 1.2's outline, pins and
+floorplan, so that it takes release 1.2's place in the chip and a later fix
+can be made in metal alone. ``make handoff`` writes it into
+``build/handoff`` with the views of both levels, so that the chip can time
+the block by its own views or flat with the partitions. ``make
+handoff-1.2``, ``make handoff-1.1``, ``make handoff-eco`` and ``make
+handoff-frozen`` still pack release 1.2, release 1.1, release 1.0 and the
+frozen design into ``build/handoff_r12``, ``build/handoff_r11``,
+``build/handoff_eco`` and ``build/handoff_frozen``.
 
-The figures below come from one ``make signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout at commit 5d6933b. That run built every release and gave
-SIGNOFF PASS under the release bars for release 1.2's partition and top.
-Flat timing across both levels meets setup and hold in both modes at SS and
-FF (+18.5 ps setup at SS and +10.1 ps hold at FF in mission mode), and the
-scan flush passes, both on release 1.2's netlists and parasitics. Each
-hand-off names its sources in its MANIFEST.
+The figures of release 1.3 come from its sign-off runs (README, Status), and
+the sections after its changes keep release 1.2's figures where release 1.3
+did not change them. Each hand-off names its sources in its MANIFEST.
+
+Changes in release 1.3
+----------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 39 39
+
+   * - item
+     - release 1.2
+     - release 1.3
+   * - pins, outline and blockages
+     - as released
+     - unchanged: both LEFs equal release 1.2's in size, pin names, layers,
+       shapes and places (``make r13-lef-check``)
+   * - port budgets and constraints
+     - as released
+     - unchanged
+   * - function
+     - as released
+     - unchanged; the RTL is release 1.2's
+   * - spare cells
+     - none
+     - 36 groups of 16 cells in each partition and 138 in the top, 2.06%
+       and 2.26% of the standard-cell area
+   * - timing views
+     - from release 1.2's routed databases
+     - new, from release 1.3's routed databases
+   * - top setup at SS / hold at FF, by its own views
+     - +29.9 / +6.4 ps
+     - +17.5 / +9.8 ps
+   * - flat setup at SS / hold at FF
+     - +18.5 / +10.1 ps
+     - +2.5 / +9.5 ps
+   * - power under the top bench's workload (TT)
+     - 94.7 mW, 18.5 mW in each partition
+     - 95.3 mW, 18.5 mW in each partition
+   * - static IR drop, both levels added, VDD / VSS
+     - 1.68% / 1.38%
+     - 1.77% / 1.61%
+
+Spare cells
+~~~~~~~~~~~
+
+The hand-off holds a map of each level's spare groups,
+``kvc_bank/kvc_bank.spares.csv`` and ``kvc_top/kvc_top.spares.csv``: each
+group's name, the centre of its cells in the level's coordinates, and its
+state (complete, or the cells that a change has used). A group is a scan
+flip-flop, two NAND2, two NOR2, an AOI21, an OAI21, an AND2, an OR2, an
+XOR2, two inverters and a BUFx8, with three tie cells holding every input
+low and every output open. The flip-flop is a leaf of the clock tree and a
+link of a scan chain. A partition's groups sit inside the partition's
+abstract, so a change to them is a change of the partition; the top's
+groups serve the top's logic. Every standard cell lies within 30 um of a
+complete group (farthest 14.6 um in a partition and 18.8 um in the top).
+
+A fix made with them keeps every cell and its place and changes M1 to M5
+and V1 to V4 alone. The steps are in the top's floorplan (Metal-only
+changes): a patch on the routed netlist at cut points whose nets have no
+wire above M5, mapped onto the nearest free spares and proved equal to the
+changed RTL's synthesis, the changed nets routed with every other net held,
+and the result judged against the released database.
 
 Changes in release 1.2
 ----------------------
@@ -373,11 +431,13 @@ Hand-off views
 
 ``build/handoff`` holds a folder for each level, ``kvc_top`` and
 ``kvc_bank``, and a folder ``rtl_patches`` with the RTL patches of releases
-1.0 to 1.2. The partition's files are written from release 1.2's routed
-database, ``build/r12/bank_flow/orfs/results/asap7/kvc_bank/base``, with its
-views in ``build/r12/bank_flow/abstract`` (``make r12-bank-abstract``), and
-the top's from ``build/r12/top_flow/orfs/results/asap7/kvc_top/base`` with
-its views in ``build/r12/top_flow/abstract`` (``make r12-top-abstract``).
+1.0 to 1.2, which release 1.3 keeps. The partition's files are written from
+release 1.3's routed database,
+``build/r13/bank_flow/orfs/results/asap7/kvc_bank/base``, with its views in
+``build/r13/bank_flow/abstract`` (``make r13-bank-abstract``), and the top's
+from ``build/r13/top_flow/orfs/results/asap7/kvc_top/base`` with its views
+in ``build/r13/top_flow/abstract`` (``make r13-top-abstract``). Each level's
+folder also holds its spare map.
 The rest of this section describes release 1.1's hand-off, which ``make
 handoff-1.1`` packs with a folder ``eco`` of both levels' ECO databases and
 scripts. Corners are SS (0.63 V, 100 C), TT
@@ -480,9 +540,11 @@ open bears on the hand-off as follows:
 - The nets into and over the partitions were routed without the router's
   cures against neighbours' noise, and no check measures crosstalk, so the
   views carry no noise margin.
-- The top's global route ends 34 tracks over the adjusted capacity at the
-  mouth of the north arm's channel (57 in release 1.1); detailed routing and
-  the sign-off DRC find no violation there.
+- The top's global route ends 31 tracks over the adjusted capacity (34 in
+  release 1.2); detailed routing and the sign-off DRC find no violation.
+- Flat setup at SS is met by +2.5 ps, on ``fill_valid`` into the enables of
+  the fill entries' clock gates, so the chip's drive of ``fill_valid`` has
+  little room beyond its budget.
 - The top's flow and sign-off read the partition's mission-mode views in
   both modes. The partition's shift-mode views are in the hand-off and the
   flat run times the scan paths inside the partitions, but no sign-off of

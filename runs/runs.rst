@@ -321,6 +321,87 @@ router's violations.
      - 1,503 tracks
      - not run
      - unchanged
+   * - ``kvc_bank`` release 1.3, spares, hold margin 10 ps (:doc:`release_1_3`)
+     - routed
+     - before 19f9306
+     - +120.8
+     - 0
+     - +10.9
+     - 1 track
+     - 0
+     - 564 hold cells: rejected
+   * - ``kvc_bank`` release 1.3, hold repair without HB1 (:doc:`release_1_3`)
+     - global route
+     - before 19f9306
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 562 hold cells: rejected
+   * - ``kvc_bank`` release 1.3, hold margin 5 ps, no group in the channel's foot (:doc:`release_1_3`)
+     - routed
+     - before 19f9306
+     - not read
+     - not read
+     - not read
+     - 2 tracks
+     - 0
+     - 491 hold cells: rejected
+   * - ``kvc_bank`` release 1.3, no group in the band along the south edge (:doc:`release_1_3`)
+     - global route
+     - before 19f9306
+     - not read
+     - not read
+     - not read
+     - 0
+     - not run
+     - 630 hold cells: rejected
+   * - ``kvc_bank`` release 1.3, hold margin 5 ps (:doc:`release_1_3`)
+     - sign-off
+     - 53d5f0d
+     - +120.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 3,006 um2 of cells, 439 hold cells
+   * - ``kvc_top`` release 1.3, hold margin 10 ps, an earlier partition (:doc:`release_1_3`)
+     - global route
+     - before 19f9306
+     - not read
+     - not read
+     - not read
+     - 23 tracks
+     - not run
+     - 1,466 hold cells
+   * - ``kvc_top`` release 1.3, hold margin 6 ps (:doc:`release_1_3`)
+     - global route
+     - 19f9306
+     - -29.7 (flow's estimate)
+     - not read
+     - not read
+     - 48 tracks
+     - not run
+     - 3,453 hold cells: rejected
+   * - ``kvc_top`` release 1.3, a stale netlist (:doc:`release_1_3`)
+     - routed
+     - before 3e374d7
+     - +17.5 (flow's estimate)
+     - not read
+     - not read
+     - 22 tracks
+     - 0
+     - 3,448 hold cells: rejected
+   * - ``kvc_top`` release 1.3, BUFx2 port buffers (:doc:`release_1_3`)
+     - sign-off
+     - 53d5f0d
+     - +17.5
+     - 0
+     - +9.8
+     - 31 tracks
+     - 0
+     - 10,512 um2 of cells, 1,374 hold cells
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by
@@ -332,4 +413,5 @@ of its eighth route in the clean ``make signoff`` at commit 08e4a6d
 (``kvc_top_r11_route.png``, ``make r11-top-image``); and the routed top of
 release 1.2 in the clean ``make signoff`` at commit 5d6933b
 (``kvc_top_r12_route.png`` and the small copy ``kvc_top_small.png``, ``make
-r12-top-route``).
+r12-top-route``); and the cells of release 1.3's routed top with its spare groups marked, from the
+working build at commit 53d5f0d (``kvc_top_r13_spares.png``, ``make r13-spare-picture``).
