@@ -139,17 +139,23 @@ Overflow counts the tracks over the adjusted capacity that global route reports 
 Results
 -------
 
-Both levels were signed off in the working build before the clean run (``signoff run ... --record``
-on the final layouts, which the clean ``make signoff SIGNOFF_FLAGS=--release`` rebuilds from the
-sources):
+Both levels were first signed off in the working build (``signoff run ... --record`` on the final
+layouts). The clean ``make signoff SIGNOFF_FLAGS=--release`` at commit 53d5f0d then rebuilt every
+release from its sources, gave the same routed netlists, and gave SIGNOFF PASS under the release
+bars with every recorded figure equal:
 
 .. code-block:: text
 
-   SIGNOFF PASS kvc_bank_r13: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-   PASS  faults       2 of 2 items passed, 152 s
-   PASS  mutants      2 of 2 items passed, 936 s
-           note: survivor 0 (all): ../build/r13/src/rtl/kvc_move_match.sv:92: 'score[i] >= score[j]' stuck at 1
-   SIGNOFF PASS kvc_top_r13: 30 passed; not applicable: frozen, antenna, rebuilt, record
+   SIGNOFF PASS kvc_bank_r13: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  mutants      2 of 2 items passed, 914 s
+           note: survivor 0 (all): ../build/r13/src/rtl/kvc_move_match.sv:92: 'score[i] >= score[j]' stuck at 1, ...
+   PASS  faults       2 of 2 items passed, 172 s
+   SIGNOFF PASS kvc_top_r13: 31 passed; not applicable: frozen, antenna, rebuilt
+   hold cells PASS: 439, limit under 500
+   hold cells PASS: 1374, limit under 1400
+   ir VDD       1.766% in all, kvc_bank 0.434% (share 1%), kvc_top 1.333% (share 2%); limit at most 3%; PASS
+   flat func SS setup_wns_ps 2.5 tns_ps 0.0 hold_wns_ps 39.7 parasitics spef
+   flat func FF setup_wns_ps 233.3 tns_ps 0.0 hold_wns_ps 9.5 parasitics spef
 
 .. list-table:: Release 1.2 and release 1.3
    :header-rows: 1

@@ -413,5 +413,6 @@ of its eighth route in the clean ``make signoff`` at commit 08e4a6d
 (``kvc_top_r11_route.png``, ``make r11-top-image``); and the routed top of
 release 1.2 in the clean ``make signoff`` at commit 5d6933b
 (``kvc_top_r12_route.png`` and the small copy ``kvc_top_small.png``, ``make
-r12-top-route``); and the cells of release 1.3's routed top with its spare groups marked, from the
-working build at commit 53d5f0d (``kvc_top_r13_spares.png``, ``make r13-spare-picture``).
+r12-top-route``); and the cells of release 1.3's routed top with its spare groups marked, drawn from
+the routed top of the clean ``make signoff`` at commit 53d5f0d (``kvc_top_r13_spares.png``, ``make
+r13-spare-picture``).
