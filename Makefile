@@ -18,6 +18,7 @@ include flow/r12/r12.mk
 include flow/r12/measure.mk
 include flow/r13/r13.mk
 include flow/r13/bench.mk
+include flow/r14/r14.mk
 
 .PHONY: help test test-function test-eco test-r11 test-r12 test-r13 test-sim test-unit test-flow test-early test-checks signoff handoff
 
