@@ -62,8 +62,12 @@ REG_FREE_COUNT = 0x01
 REG_PARITY_ERRORS = 0x02
 REG_STATUS = 0x03
 
-CTRL_RESET = 0x1
+# CTRL bits, each set at reset
+CTRL_PARITY_REPORTS = 0x1
+CTRL_OVERRUN_REPORTS = 0x2
 PARITY_ERRORS_LIMIT = 65535
+
+RELEASES = ("1.0", "1.1", "1.2", "1.3", "1.4")
 
 # slot states
 STATE_FREE = 0
@@ -405,8 +409,17 @@ class Accept:
 
 
 class Model:
-    def __init__(self, defer_frees=False):
+    """The engine of one release, by default 1.4. Releases before 1.4 have no CTRL bit 1."""
+
+    def __init__(self, defer_frees=False, release="1.4"):
+        if release not in RELEASES:
+            raise ValueError(f"unknown release {release}")
+        self.release = release
+        self.ctrl_bits = CTRL_PARITY_REPORTS
+        if release == "1.4":
+            self.ctrl_bits |= CTRL_OVERRUN_REPORTS
         self.defer_frees = defer_frees
+        self.defer_overruns = False
         self.ram = {}
         self.history = {}
         self.time = 0
@@ -417,10 +430,11 @@ class Model:
 
     def reset(self):
         self.allocated = 0
-        self.ctrl = CTRL_RESET
+        self.ctrl = self.ctrl_bits
         self.parity_errors = 0
         self.partial = []
         self.pending.clear()
+        self.overrun_waiting = None
 
     # state views
 
@@ -486,7 +500,7 @@ class Model:
         if par & PARITY_MASK == parity(data):
             return None
         self.parity_errors = min(self.parity_errors + 1, PARITY_ERRORS_LIMIT)
-        if not self.ctrl & 1:
+        if not self.ctrl & CTRL_PARITY_REPORTS:
             return None
         detail = parity_error_detail(True, slot, beat)
         return Report(encode_error_report(ERR_PARITY, detail), kind="parity")
@@ -496,8 +510,26 @@ class Model:
             self.fill(slot, beat, pattern(tag, beat))
 
     def overrun(self, slot, beat):
-        """Error report of a fill beat sent without a credit; nothing is written."""
-        return Report(encode_error_report(ERR_FILL_OVERRUN, overrun_error_detail(slot, beat)))
+        """Error report of a fill beat sent without a credit; nothing is written.
+
+        One overrun report waits at a time, and an overrun meanwhile is
+        dropped without a report. With defer_overruns the report waits until
+        send_overrun, as it does behind a stalled pkt_out.
+        """
+        if self.overrun_waiting is not None:
+            return None
+        if self.ctrl_bits & CTRL_OVERRUN_REPORTS and not self.ctrl & CTRL_OVERRUN_REPORTS:
+            return None
+        detail = overrun_error_detail(slot, beat)
+        self.overrun_waiting = Report(encode_error_report(ERR_FILL_OVERRUN, detail))
+        if self.defer_overruns:
+            return None
+        return self.send_overrun()
+
+    def send_overrun(self):
+        """Send the overrun report that waits, whatever CTRL says now."""
+        report, self.overrun_waiting = self.overrun_waiting, None
+        return report
 
     # packets
 
@@ -603,7 +635,7 @@ class Model:
 
     def _config_write(self, address, data):
         if address == REG_CTRL:
-            self.ctrl = data & 1
+            self.ctrl = data & self.ctrl_bits
         elif address == REG_PARITY_ERRORS:
             self.parity_errors = 0
         elif address not in (REG_FREE_COUNT, REG_STATUS):

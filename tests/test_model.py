@@ -461,7 +461,7 @@ def test_reset_in_packet_drops_to_first_word():
 # configuration registers
 
 def test_register_reset_values():
-    model = kvc.Model()
+    model = kvc.Model(release="1.3")
     assert model.packet(kvc.encode_config_read(0)) == [[0x40000000, 1]]
     assert model.packet(kvc.encode_config_read(1)) == [[0x40100000, 256]]
     assert model.packet(kvc.encode_config_read(2)) == [[0x40200000, 0]]
@@ -470,7 +470,7 @@ def test_register_reset_values():
 
 
 def test_register_writes():
-    model = kvc.Model()
+    model = kvc.Model(release="1.3")
     assert model.packet(kvc.encode_config_write(0, 0xFFFFFFFE)) == []
     assert config(model, 0) == 0
     assert model.packet(kvc.encode_config_write(0, 0xFFFFFFFF)) == []
@@ -483,7 +483,7 @@ def test_register_writes():
 
 @pytest.mark.parametrize("address", [0x04, 0x10, 0xFF])
 def test_unknown_register(address):
-    model = kvc.Model()
+    model = kvc.Model(release="1.3")
     assert model.packet(kvc.encode_config_write(address, 1)) == [[0x36000000 | address]]
     assert model.packet(kvc.encode_config_read(address)) == [[0x36000000 | address]]
     assert config(model, 0) == 1
@@ -533,6 +533,90 @@ def test_overrun():
     assert model.read(0x9D, 5) == (None, None)
 
 
+# CTRL bit 1 (release 1.4)
+
+def overrun_report(slot, beat):
+    return [0x37000000 | slot << 3 | beat]
+
+
+def test_ctrl_reset_value():
+    model = kvc.Model()
+    assert config(model, 0) == 0x3
+    model.packet(kvc.encode_config_write(0, 0x1))
+    assert config(model, 0) == 0x1
+    model.packet(kvc.encode_config_write(0, 0x2))
+    assert config(model, 0) == 0x2
+    model.reset()
+    assert config(model, 0) == 0x3
+
+
+def test_ctrl_upper_bits_read_zero():
+    model = kvc.Model()
+    model.packet(kvc.encode_config_write(0, 0xFFFFFFFF))
+    assert config(model, 0) == 0x3
+    model.packet(kvc.encode_config_write(0, 0xFFFFFFFC))
+    assert config(model, 0) == 0x0
+    model.packet(kvc.encode_config_write(0, 0xAAAAAAAA))
+    assert config(model, 0) == 0x2
+
+
+def test_overrun_reports_off():
+    model = kvc.Model()
+    model.defer_overruns = True
+    model.packet(kvc.encode_config_write(0, 0x0))
+    assert model.overrun(0x9D, 5) is None
+    assert model.read(0x9D, 5) == (None, None)
+    assert model.send_overrun() is None
+
+    # nothing was left waiting, so the first overrun after the bit rises is reported
+    model.packet(kvc.encode_config_write(0, 0x2))
+    assert model.overrun(0x12, 1) is None
+    assert model.send_overrun() == overrun_report(0x12, 1)
+
+
+def test_overrun_reports_off_keeps_parity_reports():
+    model = kvc.Model()
+    model.packet(kvc.encode_config_write(0, 0x1))
+    assert model.overrun(0x9D, 5) is None
+    assert model.fill(7, 2, 1, 0) == [0x35001000 | 3 << 10 | 1 << 4 | 2]
+
+
+def test_overrun_report_waiting_when_bit_falls():
+    model = kvc.Model()
+    model.defer_overruns = True
+    assert model.overrun(0x9D, 5) is None
+    model.packet(kvc.encode_config_write(0, 0x1))
+    assert model.overrun(0x12, 1) is None
+    assert model.send_overrun() == overrun_report(0x9D, 5)
+    assert model.send_overrun() is None
+    assert model.overrun(0x13, 2) is None
+    assert model.send_overrun() is None
+
+
+def test_overrun_waiting_drops_later_overruns():
+    model = kvc.Model()
+    model.defer_overruns = True
+    model.overrun(0x9D, 5)
+    assert model.overrun(0x12, 1) is None
+    assert model.send_overrun() == overrun_report(0x9D, 5)
+    model.defer_overruns = False
+    assert model.overrun(0x12, 1) == overrun_report(0x12, 1)
+
+
+@pytest.mark.parametrize("release", ["1.0", "1.1", "1.2", "1.3"])
+def test_ctrl_before_release_14(release):
+    model = kvc.Model(release=release)
+    assert config(model, 0) == 0x1
+    model.packet(kvc.encode_config_write(0, 0x0))
+    assert config(model, 0) == 0x0
+    assert model.overrun(0x9D, 5) == overrun_report(0x9D, 5)
+
+
+def test_unknown_release():
+    with pytest.raises(ValueError):
+        kvc.Model(release="1.5")
+
+
 # read outcome helpers
 
 def test_possible_values_of_overlapping_read():
@@ -573,7 +657,7 @@ def test_reset_state():
     model.fill(1, 1, 1, 0)
     model.reset()
     assert model.free_count == 256
-    assert config(model, 0) == 1
+    assert config(model, 0) == 3
     assert config(model, 2) == 0
     assert model.read(70, 2)[0] == kvc.pattern(70, 2)
     report = model.packet(kvc.encode_slot_read(70))[0]
