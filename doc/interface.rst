@@ -209,7 +209,11 @@ pulse for each beat that leaves its fill queue. While the engine is in reset,
 sets its count to zero. After reset ends, the engine returns the four credits
 one in each cycle, starting within four cycles of the release of
 ``fill_credit_reset``. A fill beat sent without a credit is dropped with an
-error report (code 7).
+error report (code 7) while CTRL bit 1 is set, as it is after reset. Release
+1.4 adds this bit. While it is clear, such a beat is dropped without a report
+and leaves no report waiting, and an overrun report that already waits when
+the bit is cleared is still sent. Earlier releases have no bit 1 and report
+every such beat, within the rule for waiting reports (Packets out).
 
 A fill beat is written into its slot and beat, in the order of arrival within
 one bank. A fill of a beat that is the destination of a pending move waits
@@ -430,9 +434,9 @@ Configuration registers
      - function
    * - 0x00
      - CTRL
-     - 0x1
-     - bit 0: send parity error reports. Other bits read zero and are
-       ignored on a write
+     - 0x3 (0x1 before release 1.4)
+     - bit 0: send parity error reports. Bit 1: send fill overrun reports
+       (release 1.4). Bits 31:2 read zero and are ignored on a write
    * - 0x01
      - FREE_COUNT
      - 256

@@ -922,7 +922,7 @@ stands for one gate per index.
    * - report
      - ``overrun_pending_slot``, ``overrun_pending_beat``
      - 11
-     - ``overrun_take``
+     - ``overrun_take`` (with CTRL bit 1 in release 1.4)
    * - report
      - parity report fields (bank, fill, slot, beat)
      - 12
@@ -1217,3 +1217,47 @@ The move generator's assertions check the same properties on what remains:
    * - ``a_write_issued``
      - a beat is written only while it is marked issued (in release 1.1,
        ``a_cancel_unwritten``)
+
+Fill overrun reports
+--------------------
+
+Release 1.4 adds CTRL bit 1, which turns the fill overrun reports (code 7)
+off and on while the parity reports keep bit 0. The interface specification
+(Interface of kvc_top, KV fills and Configuration registers) gives its
+function. With the bit set, as after reset, release 1.4 has release 1.3's
+function at the ports, cycle for cycle, except for bit 1 of CTRL's read
+data. The release is made in metal only on release 1.3's routed top, with
+spare cells that the layout already holds, so the RTL adds one flip-flop
+without a clock gate and a few gates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - unit
+     - change
+   * - configuration
+     - ``overrun_report_enable``, reset to 1, loads ``write_data[1]`` under
+       the CTRL write that loads ``parity_report_enable``. It is a plain
+       load-enable register on ``clk``. CTRL reads it as bit 1.
+   * - report
+     - ``overrun_take`` is qualified by ``overrun_report_enable``, in the
+       way that ``parity_take`` is qualified by ``parity_report_enable``.
+   * - top
+     - ``overrun_report_enable`` runs from the configuration unit to the
+       report unit.
+
+``overrun_take`` sets ``overrun_pending``, writes the overrun's place in the
+event order (``tokens``) and loads ``overrun_pending_slot`` and
+``overrun_pending_beat``. With the bit clear none of these happens, so an
+overrun leaves nothing waiting and takes no place in the order of reports.
+A report that already waits keeps ``overrun_pending`` and its token, and it
+is sent and cleared when its word is framed, as before. The clock gate of
+``tokens`` keeps ``overrun_valid`` in its enable, which is then larger than
+the load condition, as the clock-gating rules allow.
+
+An overrun is judged by the value that the bit holds in the cycle after the
+beat's transfer, when ``overrun_valid`` is high. A CTRL write and a fill
+beat arrive on different ports, so a testbench should judge only the beats
+that transfer after the report of a configuration read that follows the
+write, since packets are carried out in order.
