@@ -10,7 +10,16 @@
    `include "kvc_tb_fills.svh"
 --- a/tb/kvc_tb_io.svh
 +++ b/tb/kvc_tb_io.svh
-@@ -291,9 +291,26 @@
+@@ -66,6 +66,8 @@
+ int report_length;
+ int parity_reports;
+ int overrun_reports;
++// fills without a credit that CTRL bit 1 may leave without a report
++int gated_overruns;
+ 
+ bit credit_watch;
+ int credit_seen;
+@@ -291,9 +293,28 @@
        image_unknown(beat_index(item.slot, item.beat));
      else if (!credited) begin
        overrun_t entry;
@@ -33,6 +42,8 @@
 -      overrun_queue.push_back(entry);
 +      entry.stamp = cyc;
 +      entry.optional = may_drop;
++      if (may_drop)
++        gated_overruns++;
 +      if (may_send)
 +        overrun_queue.push_back(entry);
      end else begin
@@ -364,7 +375,24 @@
 +endtask
 --- a/tb/kvc_tb_tests.svh
 +++ b/tb/kvc_tb_tests.svh
-@@ -1630,6 +1630,7 @@
+@@ -1412,7 +1412,7 @@
+     fill_queue.delete();
+   end
+   drain();
+-  if (overrun_reports == 0)
++  if (overrun_reports == 0 && gated_overruns == 0)
+     fail("no fill went out without a credit: the credits never ran out while fills waited");
+   read_slot(159);
+   read_beat(250, 0);
+@@ -1572,6 +1572,7 @@
+   report_length = 0;
+   parity_reports = 0;
+   overrun_reports = 0;
++  gated_overruns = 0;
+   credit_watch = 0;
+   credit_seen = 0;
+   credit_first = 0;
+@@ -1630,6 +1631,7 @@
    drain();
  
    case (test_name)
