@@ -215,6 +215,12 @@ and leaves no report waiting, and an overrun report that already waits when
 the bit is cleared is still sent. Earlier releases have no bit 1 and report
 every such beat, within the rule for waiting reports (Packets out).
 
+A CTRL write reaches these beats within a window, because the write and the
+beats arrive on different ports. Beats sent up to the cycle in which the
+write's word is accepted follow the old value of bit 1. Beats sent after the
+data report of a CTRL read that follows the write follow the new value. For
+a beat sent between the two, either outcome is allowed.
+
 A fill beat is written into its slot and beat, in the order of arrival within
 one bank. A fill of a beat that is the destination of a pending move waits
 until that move has written the beat, so the fill wins. A fill that

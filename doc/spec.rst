@@ -1256,8 +1256,12 @@ is sent and cleared when its word is framed, as before. The clock gate of
 ``tokens`` keeps ``overrun_valid`` in its enable, which is then larger than
 the load condition, as the clock-gating rules allow.
 
-An overrun is judged by the value that the bit holds in the cycle after the
-beat's transfer, when ``overrun_valid`` is high. A CTRL write and a fill
-beat arrive on different ports, so a testbench should judge only the beats
-that transfer after the report of a configuration read that follows the
-write, since packets are carried out in order.
+The bit is applied in the report unit, where ``overrun_report_enable``
+qualifies ``overrun_take`` in the cycle after the beat's transfer, when
+``overrun_valid`` is high. A write word accepted in cycle p gives the
+configuration write in p + 1, and the register holds the new value from
+p + 2. A beat sent in cycle p therefore meets the old value and a beat sent
+in p + 1 or later meets the new one. This lies within the window that the
+interface specification (KV fills) gives a CTRL write, which ends with the
+data report of a following CTRL read. In the top bench the data report of a
+CTRL read sent right behind the write ends 7 cycles after the write's word.

@@ -19,23 +19,19 @@
  
  bit credit_watch;
  int credit_seen;
-@@ -291,9 +293,28 @@
+@@ -291,9 +293,24 @@
        image_unknown(beat_index(item.slot, item.beat));
      else if (!credited) begin
        overrun_t entry;
-+      bit may_send = overrun_enable;
-+      bit may_drop = !overrun_enable;
-+      // a CTRL write whose word transfers at this edge or earlier may or may not govern the beat
-+      // until a later report shows it carried out
++      bit may_send = overrun_settled;
++      bit may_drop = !overrun_settled;
++      // a CTRL write whose word transferred before this edge may or may not govern the beat until
++      // the data report of a later CTRL read. A write whose word transfers at this edge is taken
++      // after the fill, so it is not listed yet and the beat meets the old value.
 +      /*verilator unroll_disable*/
 +      foreach (overrun_writes[i]) begin
 +        may_send |= overrun_writes[i];
 +        may_drop |= !overrun_writes[i];
-+      end
-+      if (pkt_in_valid && pkt_in_ready === 1'b1 && packet_shown && packet_queue[0].sop &&
-+          packet_queue[0].data[63:52] == {4'h3, 8'h00}) begin
-+        may_send |= packet_queue[0].data[1];
-+        may_drop |= !packet_queue[0].data[1];
 +      end
        entry.slot = item.slot;
        entry.beat = item.beat;
@@ -59,7 +55,7 @@
  longint parity_clear_edge;
  longint parity_edges [$];
  
-@@ -287,10 +288,15 @@
+@@ -287,10 +288,18 @@
  typedef struct {
    int slot;
    int beat;
@@ -69,13 +65,16 @@
  
  overrun_t overrun_queue [$];
  
-+// bit 1 of each CTRL write that no later report has shown carried out
++// CTRL bit 1 as the data report of a CTRL read last showed it, and bit 1 of each CTRL write
++// accepted since that read's packet
++bit overrun_settled;
 +bit overrun_writes [$];
++int ctrl_read_reports;
 +
  function automatic bit in_dest(int slot, int dest, int count);
    return ((slot - dest) & 255) < count;
  endfunction
-@@ -334,7 +340,11 @@
+@@ -334,7 +343,10 @@
  
  function automatic void apply_write(event_t entry);
    case (entry.address)
@@ -83,12 +82,11 @@
 +    0: begin
 +      ctrl_enable = entry.data[0];
 +      overrun_enable = entry.data[1];
-+      void'(overrun_writes.pop_front());
 +    end
      2: parity_clear_edge = entry.stamp;
      default: ;
    endcase
-@@ -357,7 +367,11 @@
+@@ -357,7 +369,11 @@
    foreach (decode_queue[i])
      if (decode_queue[i].kind != EV_WRITE)
        return 1;
@@ -101,7 +99,27 @@
  endfunction
  
  // report checks, in the order of the report stream
-@@ -412,6 +426,10 @@
+@@ -404,6 +420,19 @@
+   return total > 65535 ? 65535 : total;
+ endfunction
+ 
++// a beat sent after the data report of a CTRL read meets every CTRL write ahead of that read
++function automatic void settle_ctrl_writes();
++  int later = 0;
++  /*verilator unroll_disable*/
++  foreach (decode_queue[i])
++    if (decode_queue[i].kind == EV_WRITE && decode_queue[i].address == 0)
++      later++;
++  while (overrun_writes.size() > later)
++    void'(overrun_writes.pop_front());
++  overrun_settled = overrun_enable;
++  ctrl_read_reports++;
++endfunction
++
+ function automatic void check_decoded(logic [31:0] words [3], int length);
+   event_t entry;
+   apply_silent(0);
+@@ -412,6 +441,10 @@
      return;
    end
    entry = decode_queue.pop_front();
@@ -112,7 +130,7 @@
    case (entry.kind)
      EV_ERROR: begin
        if (words[0][31:28] !== 4'h3 ||
-@@ -446,7 +464,7 @@
+@@ -446,7 +479,7 @@
          return;
        end
        case (entry.address)
@@ -121,7 +139,16 @@
          1: value = 32'(free_count());
          2: begin
            int low = parity_low(entry.stamp);
-@@ -508,6 +526,9 @@
+@@ -466,6 +499,8 @@
+       endcase
+       if (exact && words[1] !== value)
+         fail($sformatf("register %0d reads %h, expected %h", entry.address, words[1], value));
++      if (entry.address == 0)
++        settle_ctrl_writes();
+     end
+     EV_SLOT: begin
+       logic [31:0] value = slot_entry[entry.slot];
+@@ -508,6 +543,9 @@
  
  function automatic void check_overrun_report(logic [31:0] word);
    overrun_t entry;
@@ -131,7 +158,7 @@
    if (overrun_queue.size() == 0) begin
      fail($sformatf("fill error report %h with no uncredited fill", word));
      return;
-@@ -697,6 +718,8 @@
+@@ -697,6 +735,8 @@
          entry.address = address;
          entry.data = frame_words[0][31:0];
          decode_queue.push_back(entry);
@@ -140,7 +167,7 @@
        end
      end
      4'h4: begin
-@@ -777,10 +800,12 @@
+@@ -777,10 +817,13 @@
    decode_queue.delete();
    pending_accepts.delete();
    overrun_queue.delete();
@@ -150,10 +177,11 @@
      parity_events[i].done = 1;
    ctrl_enable = 1;
 +  overrun_enable = 1;
++  overrun_settled = 1;
    parity_clear_edge = cyc;
    /*verilator unroll_disable*/
    for (int j = 0; j < 4; j++)
-@@ -814,9 +839,11 @@
+@@ -814,9 +857,12 @@
    decode_queue.delete();
    pending_accepts.delete();
    overrun_queue.delete();
@@ -162,12 +190,13 @@
    parity_edges.delete();
    ctrl_enable = 1;
 +  overrun_enable = 1;
++  overrun_settled = 1;
    parity_clear_edge = 0;
    frame_state = 0;
    frame_count = 0;
 --- /dev/null
 +++ b/tb/kvc_tb_overrun.svh
-@@ -0,0 +1,205 @@
+@@ -0,0 +1,243 @@
 +// CTRL bit 1 and the reports of fill beats sent without a credit
 +
 +int overrun_seq;
@@ -268,6 +297,39 @@
 +  send_read(0);
 +endtask
 +
++// a fill without a credit in the cycle after the data report of the CTRL read behind a write
++task automatic overrun_after_read(logic [31:0] value, int slot, int beat);
++  int reported;
++  int ctrl_reads;
++  longint words;
++  longint write_edge = -1;
++  longint report_edge;
++  longint start;
++
++  spend_credits();
++  reported = overrun_reports;
++  ctrl_reads = ctrl_read_reports;
++  words = pkt_transfers;
++  send_write(0, value);
++  send_read(0);
++  start = cyc;
++  while (ctrl_read_reports == ctrl_reads) begin
++    if (cyc - start > 40)
++      fatal("bench: no data report for the CTRL read behind the write");
++    tick();
++    if (write_edge < 0 && pkt_transfers > words)
++      write_edge = cyc;
++  end
++  report_edge = cyc;
++  $display("%0d INFO data report of the CTRL read %0d edges after the CTRL write's word", cyc, report_edge - write_edge);
++  send_overrun(slot, beat);
++  if (cyc != report_edge + 1)
++    fail($sformatf("bench: the fill went out %0d edges after the CTRL read's data report, not 1", cyc - report_edge));
++  expect_overruns(reported, value[1], value[1],
++                  $sformatf("for an overrun in the cycle after the data report of the CTRL read behind a write of %h",
++                            value));
++endtask
++
 +task automatic test_overrun_enable();
 +  int reported;
 +  longint words;
@@ -316,28 +378,33 @@
 +  send_read(0);
 +  expect_overruns(reported, 1, 1, "for a report that waited when CTRL bit 1 fell");
 +
-+  // a CTRL write in the cycle of an overrun and in the cycles around it. A beat that transfers
-+  // before the write's word meets the old value. The interface gives neither the cycle in which
-+  // a beat meets the bit nor the one from which a write holds, so from the write's own edge on
-+  // either outcome passes, with at most one report and that of the right slot and beat.
++  // a CTRL write in the cycle of an overrun and in the cycles around it. A beat sent up to the
++  // edge that takes the write's word meets the old value. A later one meets either value until
++  // the data report of the CTRL read behind the write, with at most one report and that of the
++  // right slot and beat.
 +  /*verilator unroll_disable*/
 +  for (int offset = -1; offset <= 2; offset++) begin
 +    set_ctrl(32'h3);
 +    reported = overrun_reports;
 +    write_against_overrun(32'h1, offset, 200 + offset, offset + 2);
-+    expect_overruns(reported, offset < 0 ? 1 : 0, 1,
++    expect_overruns(reported, offset <= 0 ? 1 : 0, 1,
 +                    $sformatf("for an overrun %0d edges after CTRL bit 1 fell", offset));
 +    $display("%0d INFO overrun %0d edges after CTRL bit 1 fell: %0d reports", cyc, offset,
 +             overrun_reports - reported);
 +    overruns_under(32'h1, 1, 210, 0);
 +    reported = overrun_reports;
 +    write_against_overrun(32'h3, offset, 220 + offset, offset + 2);
-+    expect_overruns(reported, 0, offset < 0 ? 0 : 1,
++    expect_overruns(reported, 0, offset <= 0 ? 0 : 1,
 +                    $sformatf("for an overrun %0d edges after CTRL bit 1 rose", offset));
 +    $display("%0d INFO overrun %0d edges after CTRL bit 1 rose: %0d reports", cyc, offset,
 +             overrun_reports - reported);
 +    overruns_under(32'h3, 1, 230, 1);
 +  end
++
++  // the first beat after the data report of the CTRL read behind a write meets the new value
++  set_ctrl(32'h3);
++  overrun_after_read(32'h1, 190, 3);
++  overrun_after_read(32'h3, 191, 4);
 +
 +  // reset sets bit 1 again
 +  set_ctrl(32'h0);
