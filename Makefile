@@ -20,7 +20,7 @@ include flow/r13/r13.mk
 include flow/r13/bench.mk
 include flow/r14/r14.mk
 
-.PHONY: help test test-function test-eco test-r11 test-r12 test-r13 test-sim test-unit test-flow test-early test-checks signoff handoff
+.PHONY: help test test-function test-eco test-r11 test-r12 test-r13 test-r14 test-sim test-unit test-flow test-early test-checks signoff handoff
 
 help:
 	@echo "make test        checks run in CI (function, model tests, bank flow to placement, equivalence, early sign-off, floorplan checks)"
@@ -32,6 +32,7 @@ help:
 	@echo "make signoff-1.1 the same layouts, and the sign-off of release 1.1"
 	@echo "make signoff-1.0 the same layouts, and the sign-off of the frozen design and of release 1.0"
 	@echo "make handoff     the hand-off views of both levels of release 1.3 in build/handoff"
+	@echo "make test-r14    lock, design and top bench of release 1.4's function (outside CI)"
 
 test: test-function test-eco test-r11 test-r13 test-sim test-unit test-flow test-early test-checks
 
@@ -63,6 +64,11 @@ test-r13: r13-src
 	$(SIGNOFF) run signoff/kvc_bank_r13.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/ci/kvc_bank_r13.function
 	$(SIGNOFF) run signoff/kvc_top_r13.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r13.function
 	$(BENCH_SIM) --design designs/kvc_top_r13.json --out $(BUILD)/ci/bench_sim_r13
+
+# lock, design and top bench of release 1.4 (CTRL bit 1), release 1.3's sources with its patches; kept
+# out of make test for CI's time
+test-r14: r14-src
+	$(SIGNOFF) run signoff/kvc_top_r14_function.toml --only lock,design,bench --out $(BUILD)/ci/kvc_top_r14.function
 
 # the same runs in the team's other simulator, and the four-state check after reset at both levels
 test-sim: xcheck

@@ -688,10 +688,12 @@ fault of the top bench.
        and 20 CTRL read errors.
      - Release 1.4's bench patch changes the bench's model of CTRL (the
        value read, and bit 1 gating the expected overrun report), as
-       release 1.1's bench patches changed checks. The reference model
-       takes bit 1.
-     - Release 1.4, not yet made: every top bench run on its RTL and routed
-       netlist, and the reference model's tests
+       release 1.1's bench patches changed checks. The check of
+       ``+test=packets`` that a fill went out without a credit also counts
+       a beat that bit 1 lets go without a report, and the run's stimulus
+       is unchanged. The reference model takes bit 1.
+     - Every top bench run on the release 1.4 RTL (``make test-r14``) and
+       the reference model's tests. The routed netlist is not yet made.
    * - R42
      - moderate
      - Release 1.4. The plan left open when a CTRL write takes effect
@@ -706,8 +708,12 @@ fault of the top bench.
        the data report of a following CTRL read follow the new value, and
        the outcome between the two is free. The specification names the
        gated register.
-     - Release 1.4, not yet made: a directed bench run with beats at p,
-       p + 1, p + 2 and after the read, judging only the fixed outcomes
+     - ``+test=overrun_enable`` (``make test-r14``), with beats at p - 1
+       to p + 2 and in the cycle after the read's data report, judging
+       only the fixed outcomes. It fails on a report unit that takes the
+       bit in the cycle of the configuration write and on one that takes
+       it eight cycles late (faults of the release 1.4 function
+       configuration).
    * - R43
      - minor
      - Release 1.3. The top's floorplan said that the spare flip-flops hang

@@ -176,6 +176,7 @@ its SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts in
 | `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases, release 1.2 and release 1.3 laid out anew at both levels), `signoff run` on release 1.3's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the LEF compare with release 1.2, the spare and hold repair checks, the probe of the partitions' beat commands and the partition's workload power; outside CI, 1 h 59 min with `PNR_THREADS=8` on a clean checkout; `SIGNOFF_FLAGS=--release` applies the release bars |
 | `make signoff-1.2` | the same layouts, and the sign-off of release 1.2 with its checks, as released |
 | `make signoff-1.1` | the same layouts, and the sign-off of release 1.1 with its checks, as released |
+| `make test-r14` | release 1.4's function (CTRL bit 1) on its sources in `build/r14/src`, release 1.3's with the patches in `eco/r1.4/`: lock, design and the top bench's runs, those of release 1.3 (seeds 3 to 5 of the random traffic in one run) and `+test=overrun_enable`; outside `make test`, 64 s on a machine with release 1.3's sources built |
 | `make signoff-1.0` | the same layouts, and the sign-off of the frozen design and of release 1.0 with their checks, as released |
 | `make r13-bank-abstract`, `make r13-top-route`, `make r13-top-abstract` | release 1.3's layouts, by the frozen flows on its sources (bench patches in `eco/r1.3/`) with the release's settings in `flow/r13/layout.mk`; `make r12-bank-abstract`, `make r12-top-route`, `make r12-top-abstract` do this for release 1.2 |
 | `make r11-measure`, `make r12-measure` | power by unit and kind of cell and hold buffers by endpoint, from a release's sign-off runs and routed netlists |
