@@ -115,8 +115,13 @@ Open:
   the top bench; the matcher's unit bench catches it in CI and in the
   sign-off's `faults` check.
 - Release 1.4, the CTRL bit 1 change in metal alone, is not made yet. Its
-  plan and the review's findings on it (R38 to R42) are in the floorplan of
-  the top (Metal-only changes) and the review table.
+  RTL patch (`eco/r1.4`), the reference model, the specification and
+  interface, and its bench patch with `+test=overrun_enable` are in, and
+  `make test-r14` passes every top run on its sources outside CI; its
+  layout stage on release 1.3's routed top, its sign-off with a `[frozen]`
+  table and its release run are not. Its plan and the review's findings on
+  it (R38 to R42) are in the floorplan of the top (Metal-only changes) and
+  the review table.
 - The hold repair counts change from run to run of the layout with small
   changes of its inputs (439 to 630 in the partition's trials, 1,374 to
   3,453 in the top's), so the margins under 500 and 1,400 are thin.
