@@ -43,7 +43,8 @@ layouts and ran none of the earlier releases' sign-offs (1 h 59 min with
 (`.ci/run` on a clean clone, with an empty HOME and an empty build folder)
 passed on a clone whose tree is that of commit 05ca3bd, which holds release
 1.3's checks, in 25 min 37 s at 4 threads beside both release 1.3 sign-off
-runs.
+runs, and at commit a742cbd, with release 1.4's function work, in 21 min 1 s
+with little beside it.
 
 ## Status: release 1.3
 
