@@ -413,7 +413,8 @@ the first.
        fill's term holds the attention read of either sub-bank, in the
        cycle in which the fill is written. The head waits at most 7 cycles,
        a request with n ahead is granted within 8n + 8 cycles, and a read
-       transfers within 8n + 14 cycles, or 10 with n = 0.
+       whose earlier reads of its lane wait for no pending move, fill or
+       accept in decode transfers within 8n + 14 cycles, or 10 with n = 0.
      - Search of one bank's arbitration in the reference model's tests;
        partition bench head bound 7; top bench lone reads beside moves and
        fills (at most 10) and streamed reads (at most 8n + 14)
@@ -519,7 +520,7 @@ the first.
        mutant still survives.
      - None in the design. The bench gains the case: accepts of 4 and 12
        moves with 40 younger fills behind them release ``pkt_in`` by L + 5 +
-       n (at least L + 8), and the accept behind an older fill waits no
+       n (at least L + 9), and the accept behind an older fill waits no
        longer with 64 younger fills of any one bank than with none. To
        catch a single record, a younger fill must sit in that record when
        the older fill is written, for example held in the bank by move

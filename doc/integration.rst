@@ -526,8 +526,9 @@ Estimates
 - A read's latency now counts a fill head that has waited 3 cycles as
   contention, and a read with no earlier read of its lane outstanding
   transfers its data within 10 cycles of its request beside moves and fills
-  of its bank, 8n + 14 with n outstanding (interface specification,
-  Attention reads). Reads with nothing else running still take 7 cycles.
+  of its bank, 8n + 14 with n outstanding that wait for no pending move,
+  fill or accept in decode (interface specification, Attention reads).
+  Reads with nothing else running still take 7 cycles.
   While a lane reads one sub-bank in every cycle and fills of it arrive at
   full rate, the bank serves 3 of the lane's reads in 4 cycles.
 

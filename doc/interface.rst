@@ -193,8 +193,9 @@ allow it returns, but nothing else. The bounds are:
   every cycle, and so does an accept that waits for fill beats under such
   reads (KV fills).
 * A read that waits for no pending move or fill of its beat and for no
-  accept in decode, on a lane whose ``att_rsp_ready`` stays high, transfers
-  its data within 8n + 14 cycles of its request, where n is the number of
+  accept in decode, behind earlier reads of its lane that wait for none of
+  these either, on a lane whose ``att_rsp_ready`` stays high, transfers its
+  data within 8n + 14 cycles of its request, where n is the number of
   earlier reads of its lane whose data has not transferred, and within 10
   cycles when n is 0. Moves and fills of its bank can hold it at the head of
   the bank's request buffer for up to 7 cycles in all.
@@ -425,7 +426,8 @@ Slot map entry
    * - 15:8
      - position
    * - 7:0
-     - zero
+     - zero; an entry never written since power-up reads arbitrary values
+       in every field but the state
 
 Configuration registers
 -----------------------

@@ -249,7 +249,7 @@ Accept decode, counted from the edge L of the accept's last word:
    * - L+5+r
      - rank r: map bit set if it moves, destination marked allocated, slot
        map write, descriptor written
-   * - L+5+n, at least L+8
+   * - L+5+n, at least L+9
      - end-of-path entry and path record written; hold and port released
 
 The window hold covers the 64 slots from ``base_dst`` from the edge after the
@@ -632,9 +632,12 @@ the skid buffer can overflow however long the requests wait, and the return
 credits do not change. Once the lane's credits run out, the hazard stage
 holds its next request. The read bounds that follow (10 cycles for a read
 with no earlier read of its lane outstanding, 8n + 14 with n outstanding)
-are given in the interface specification (Attention reads). A read with
-nothing else running is not delayed by any limit, so the uncontended read
-stays at 7 cycles against the specification's read bound of 10.
+hold for a read that waits for no pending move or fill of its beat and for
+no accept in decode, behind earlier reads of its lane that wait for none of
+these either. The interface specification (Attention reads) gives them. A
+read with nothing else running is not delayed by any limit, so the
+uncontended read stays at 7 cycles against the specification's read bound
+of 10.
 
 A fill head with no move write into its bank is urgent in its fourth cycle
 and written in it, or in the next cycle, which has the other parity and so
@@ -1263,5 +1266,6 @@ configuration write in p + 1, and the register holds the new value from
 p + 2. A beat sent in cycle p therefore meets the old value and a beat sent
 in p + 1 or later meets the new one. This lies within the window that the
 interface specification (KV fills) gives a CTRL write, which ends with the
-data report of a following CTRL read. In the top bench the data report of a
-CTRL read sent right behind the write ends 7 cycles after the write's word.
+data report of a following CTRL read. In the top bench the last word of the
+data report of a CTRL read sent in the cycle after the write's word transfers
+6 cycles after the write's word.
