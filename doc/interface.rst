@@ -151,11 +151,11 @@ room, and returns one beat in every cycle while ``att_rsp_ready`` is high.
 
 Without contention the data transfer follows the request transfer by at most
 10 cycles (the specification's read bound). Contention is any of these: a
-pending move or fill of the same beat, an accept in decode whose destination
-window holds the slot, a move write into the same sub-bank in the cycle of
-the read, a move read of the same bank that was refused once and comes back,
-a fill of the same bank that has waited 3 cycles, or a lane whose return
-path is stalled.
+pending move or fill of the same beat, an accept in decode, from the edge
+after its first word until its release, whose destination window holds the
+slot, a move write into the same sub-bank in the cycle of the read, a move
+read of the same bank that was refused once and comes back, a fill of the
+same bank that has waited 3 cycles, or a lane whose return path is stalled.
 
 Outcome of a read. A read returns the content that its beat has at one cycle
 between its request transfer and its data transfer. Every move and every fill
@@ -209,7 +209,8 @@ pulse for each beat that leaves its fill queue. While the engine is in reset,
 ``fill_credit_reset`` is high and no fill beat is accepted; the source then
 sets its count to zero. After reset ends, the engine returns the four credits
 one in each cycle, starting within four cycles of the release of
-``fill_credit_reset``. A fill beat sent without a credit is dropped with an
+``fill_credit_reset``. A beat may spend the credit of a ``fill_credit`` pulse
+in the pulse's own cycle. A fill beat sent without a credit is dropped with an
 error report (code 7) while CTRL bit 1 is set, as it is after reset. Release
 1.4 adds this bit. While it is clear, such a beat is dropped without a report
 and leaves no report waiting, and an overrun report that already waits when
@@ -239,8 +240,11 @@ reads served in 4 cycles. A move write into the bank during the wait adds
 at most 2 cycles, and only the moves of accepts before the fill write it. A
 later beat of a bank that finds the bank's four fill entries taken waits
 for one of them, and an accept whose last word follows a waiting fill beat
-waits for it (Accept). A fill beat that transfers in the same cycle as an accept's last
-word counts as arriving before the accept, so the accept's moves see it.
+waits for it (Accept). Fill beats leave one fill queue in arrival order, so a
+beat that waits there, for a pending move, an accept's destinations or its
+bank's fill entries, holds every later beat of every bank. A fill beat that
+transfers in the same cycle as an accept's last word counts as arriving
+before the accept, so the accept's moves see it.
 
 Packets in
 ----------
@@ -318,9 +322,11 @@ before an earlier accept's moves have read and written it. Fill beats that
 arrived before an accept's last word are written before any of its moves
 reads or writes.
 
-The host must not name a slot that an earlier accept frees, as a source or a
-destination, before that accept's free report, and must not fill such a
-slot. Slots are reused after the free report, through allocation.
+The host must not name a slot that an earlier accept frees, as a source, a
+destination or a draft position, before that accept's free report, and must
+not fill such a slot. Slots are reused after the free report, through
+allocation. An accept may name free slots as sources and destinations, and
+its destinations are marked allocated.
 
 Allocate
 ~~~~~~~~
@@ -403,11 +409,12 @@ Reports are sent in the order of the events that cause them. Events of one
 cycle are ordered free report, fill overrun, then the report of a packet.
 An allocation, configuration or slot read waits while a free is being
 applied, so its report falls wholly before or after the free report. A
-parity error report is sent at the next report boundary. While a parity or
-overrun report waits, further errors of that kind are counted (parity) or
-dropped (overrun) without a report. When several banks see a parity error in
-one cycle, the lowest bank is reported. The detail of code 3 is the type of
-the cut packet, which is always 1.
+parity error report is sent at the next report boundary. A parity or
+overrun report waits until it is loaded into the two-word output buffer of
+``pkt_out``. While a parity or overrun report waits, further errors of that
+kind are counted (parity) or dropped (overrun) without a report. When
+several banks see a parity error in one cycle, the lowest bank is reported.
+The detail of code 3 is the type of the cut packet, which is always 1.
 
 Slot map entry
 ~~~~~~~~~~~~~~
@@ -460,8 +467,16 @@ Configuration registers
      - read only: bit 0 an accept is in decode, a descriptor is queued or a
        move is pending; bits 15:8 descriptor queue occupancy (0 to 128)
 
-A write to a read-only register is ignored. Any other address gives an error
-report (code 6), and a read of it returns no data report.
+A read returns the register's value at one cycle between its word's
+transfer and its data report. A write to a read-only register is ignored.
+Any other address gives an error report (code 6), and a read of it returns
+no data report.
+
+A clear of PARITY_ERRORS reaches bad beats within a window, because a beat
+is counted when its bank checks it and the write acts when it is decoded. A
+bad beat whose parity report was sent before the clearing write's word is
+cleared, one sent after the data report of a PARITY_ERRORS read that follows
+the write is counted, and either outcome is allowed in between.
 
 Reset
 -----

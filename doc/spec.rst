@@ -233,7 +233,9 @@ index of the path record, 0 to 3), bits 15:8 source slot, bits 7:0
 destination slot; other bits zero. An end-of-path entry carries only its
 tag.
 
-Accept decode, counted from the edge L of the accept's last word:
+Accept decode is counted from the edge L of the accept's last word. The
+edges are the decoder's, and the error report of a refused accept leaves
+``pkt_out`` at L+5 at the earliest.
 
 .. list-table::
    :header-rows: 1
