@@ -219,6 +219,9 @@ for mode in $(ABSTRACT_MODES); do \
     $(call handoff_put,$(1)/$(1)_$$view.lib,$(3)/$(1)_$$view.lib,flow/scripts/abstract.tcl: timing model of mode $$mode at corner $$corner from the routed database and its SPEF) || exit 1; \
   done; \
 done
+if [ -f constraints/$(1).macros.sdc ]; then \
+  $(call handoff_put,$(1)/$(1).macros.sdc,constraints/$(1).macros.sdc,constraints read after those of each mode); \
+fi
 for corner in $(ABSTRACT_CORNERS); do \
   file=$(1)/$(1)_$$(echo $$corner | tr A-Z a-z).spef; \
   SPEF_DB=$(2)/6_final.odb SPEF_CORNER=$$corner SPEF_OUT=$(HANDOFF)/$$file \

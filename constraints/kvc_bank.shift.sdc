@@ -24,8 +24,13 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
-# every port at the shift budget, scan_en and the chains included
+# every port at the shift budget, the chains included
 set_input_delay {*}$outside -max 3000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 30 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3000 [all_outputs]
 set_output_delay {*}$outside -min 0 [all_outputs]
+
+# scan_en reaches this pin through the top's scan_en tree, up to 1.7 ns at SS behind the top's port,
+# which has 3.0 ns; flat timing checks the tree against this budget
+set_input_delay {*}$outside -max 5000 [get_ports scan_en]
+set_input_delay {*}$outside -min 30 [get_ports scan_en]

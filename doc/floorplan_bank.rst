@@ -244,7 +244,9 @@ route, and outputs see 4 fF, the first repeater and about 20 um of wire at
 0.17 fF/um. Each interface group keeps lines of its own in the constraints,
 so that a later top floorplan can set the groups apart. At present they share
 the budgets above. In shift mode every port has 3.0 ns of the 10 ns clock, as
-at the top. The budgets count from the registers' mean clock arrival
+at the top, but for ``scan_en``. It reaches the partition through the top's
+scan_en tree, which takes up to 1.7 ns at SS behind the top's port with its
+3.0 ns, so its budget is 5.0 ns, and flat timing checks the tree against it. The budgets count from the registers' mean clock arrival
 (signoff's helper), and the constraints are read again after the clock tree
 is built.
 

@@ -412,14 +412,16 @@ The minimum external delay is 0 at every port of the block.
      - no setup check in mission mode
    * - ``scan_en``
      - held at 0
-     - held at 1
-     -
+     - 3,000
+     - free in shift, since it switches between shift and capture at the
+       scan clock
 
 Inside the block each partition has its own budgets at its pins, which the
 top's routes must meet: in mission mode 660 ps for inputs and 600 ps for
 outputs, which leave the partition 310 and 370 ps of the 1,000 ps cycle
-after 30 ps of uncertainty, and 3,000 ps in shift. Inputs have a minimum of
-30 ps and outputs 0. The budgets count from the partition's mean register
+after 30 ps of uncertainty, and 3,000 ps in shift but 5,000 ps for
+``scan_en``, which reaches the partitions through the top's scan_en tree. Inputs have a minimum
+of 30 ps and outputs 0. The budgets count from the partition's mean register
 arrival, about 217 ps after its clock pin at SS (215.1 to 220.2 ps in the
 flat timing). The derivation is in the floorplan document of kvc_bank (port
 budgets section), and ``kvc_bank.budgets.csv`` lists every port for each
@@ -508,8 +510,8 @@ Estimates
 
 - The SRAM macros (``fakeram_256x128`` in each partition, ``fakeram7_256x32``
   and ``fakeregfile_128x64`` in the top) have a typical Liberty view only.
-  Their delays are derated by 10% at every corner, so paths through them are
-  estimates, and so is their power in the supply drop.
+  Their delays and their setup checks are derated by 10% at every corner, so
+  paths through them are estimates, and so is their power in the supply drop.
 - The macros have no layout. Both GDS files hold them as empty cells, and
   DRC and LVS take them at their LEF pins.
 - The kit's extraction rules hold a single model, so the three SPEF files of

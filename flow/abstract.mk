@@ -12,7 +12,8 @@ ABSTRACT_CORNERS = SS TT FF
 define abstract_views
 mkdir -p $(3)
 cd $(ABSTRACT_ROOT) && for mode in $(ABSTRACT_MODES); do \
-  grep -v set_driving_cell constraints/$(1).$$mode.sdc > $(3)/$(1).$$mode.abstract.sdc || exit 1; \
+  macros=; if [ -f constraints/$(1).macros.sdc ]; then macros=constraints/$(1).macros.sdc; fi; \
+  cat constraints/$(1).$$mode.sdc $$macros | grep -v set_driving_cell > $(3)/$(1).$$mode.abstract.sdc || exit 1; \
   for corner in $(ABSTRACT_CORNERS); do \
     view=$$(echo $$corner | tr A-Z a-z); \
     [ $$mode = func ] || view=$${mode}_$$view; \

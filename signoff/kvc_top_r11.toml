@@ -41,11 +41,11 @@ gds = "build/eco11/top/results/asap7/kvc_top/eco/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/kvc_top.func.sdc"]
+sdc = ["constraints/kvc_top.func.sdc", "constraints/kvc_top.macros.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kvc_top.shift.sdc"]
+sdc = ["constraints/kvc_top.shift.sdc", "constraints/kvc_top.macros.sdc"]
 
 [[macro]]
 name = "kvc_bank"

@@ -39,11 +39,11 @@ gds = "build/r12/top_flow/orfs/results/asap7/kvc_top/base/6_final.gds"
 
 [[mode]]
 name = "func"
-sdc = ["constraints/kvc_top.func.sdc"]
+sdc = ["constraints/kvc_top.func.sdc", "constraints/kvc_top.macros.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/kvc_top.shift.sdc"]
+sdc = ["constraints/kvc_top.shift.sdc", "constraints/kvc_top.macros.sdc"]
 
 [[macro]]
 name = "kvc_bank"
