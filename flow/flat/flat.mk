@@ -18,7 +18,7 @@ FLAT_TOP_NETLIST ?= $(FLAT_TOP_OUT)/layout/final.v
 FLAT_BANK_NETLIST ?= $(FLAT_BANK_OUT)/layout/final.v
 FLAT_REQUIRE_SPEF ?= 1
 FLAT_CLOCK ?= propagated
-FLAT_SECTIONS = parasitics setup hold paths boundary check_setup clock summary
+FLAT_SECTIONS = parasitics setup hold paths boundary macros check_setup clock scan_en summary
 
 # one session for each mode and corner. All of them run, and a failed session or a missing section fails the target
 define flat_sessions
@@ -40,7 +40,7 @@ for mode in $(FLAT_MODES); do \
     for section in $(FLAT_SECTIONS); do \
       grep -q "^== $$section$$" $$report || { echo "missing $$mode $$corner section $$section" >> $(FLAT_BUILD)/summary.txt; status=1; }; \
     done; \
-    for kind in flat boundary clock level pin constraints; do grep "^$$kind " $$report >> $(FLAT_BUILD)/summary.txt; done; \
+    for kind in flat boundary clock level pin macro_checks scan_en budget constraints verdict; do grep "^$$kind " $$report >> $(FLAT_BUILD)/summary.txt; done; \
     echo "runtime $$mode $$corner $$(( $$(date +%s) - start )) s" >> $(FLAT_BUILD)/summary.txt; \
   done; \
 done; \

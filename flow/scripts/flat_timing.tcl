@@ -96,8 +96,10 @@ if {[info exists ::env(FLAT_SDC)]} {
   set sdc $::env(FLAT_SDC)
 }
 read_sdc $sdc
+read_sdc constraints/kvc_top.macros.sdc
 
-# the partition's macros have a typical view only, so they take the 10 % of the partition's own constraints
+# the partition's macros have a typical view only, so they take the 10 % of the partition's own constraints;
+# the top's two macros take theirs from the top's constraints
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set_timing_derate -late 1.10 -cell_check [get_lib_cells */fakeram_256x128]
@@ -120,8 +122,8 @@ report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -field
 report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1
 
 # paths through the partitions' ports, into them and out of them
-proc worst_slack {side through} {
-  set paths [find_timing_paths -through $through -path_delay $side -group_path_count 1]
+proc worst_slack {side where pins} {
+  set paths [find_timing_paths $where $pins -path_delay $side -group_path_count 1]
   if {![llength $paths]} {
     return "none"
   }
@@ -134,10 +136,24 @@ set crossings {}
 foreach {way direction} {into input out output} {
   set through [get_pins -filter "direction == $direction" $patterns]
   foreach side {max min} {
-    lappend crossings ${way}_[expr {$side eq "max" ? "setup" : "hold"}]_ps [worst_slack $side $through]
+    lappend crossings ${way}_[expr {$side eq "max" ? "setup" : "hold"}]_ps [worst_slack $side -through $through]
     puts "paths $way the partitions, $side"
     report_checks -through $through -path_delay $side -group_path_count 5 -endpoint_path_count 1 -fields {fanout cap} -digits 1
   }
+}
+
+# checks at the macros' pins, derated as their constraints set
+puts "== macros"
+set macro_lines {}
+foreach macro $macros {
+  set pins [get_pins -quiet -of_objects [get_cells -quiet -hier -filter "ref_name == $macro"] -filter "direction == input"]
+  if {![llength $pins]} {
+    error "no $macro in the design"
+  }
+  lappend macro_lines [format "macro_checks %s %s %s setup_ps %s hold_ps %s" $mode $corner $macro \
+    [worst_slack max -to $pins] [worst_slack min -to $pins]]
+  report_checks -to $pins -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+  report_checks -to $pins -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1
 }
 
 puts "== check_setup"
@@ -195,6 +211,7 @@ proc spread {times} {
 }
 
 puts "== clock"
+set bank_mean {}
 set macro_cells {}
 foreach macro $macros {
   lappend macro_cells {*}[get_cells -quiet -hier -filter "ref_name == $macro"]
@@ -269,8 +286,87 @@ foreach clock [all_clocks] {
     error "clock $name reaches no register"
   }
   lassign [spread $all] low mean high skew
+  foreach bank $banks {
+    set arrivals [dict get $levels $bank]
+    if {[llength $arrivals]} {
+      dict set bank_mean $bank [lindex [spread [lmap pair $arrivals { lindex $pair 0 }]] 1]
+    }
+  }
   lappend clock_lines [format "clock %s %s %s insertion_min_ps %.1f insertion_max_ps %.1f skew_ps %.1f mean_ps %.1f sinks %d %s" \
     $mode $corner $name $low $high $skew $mean [llength $all] [expr {$propagate ? "propagated" : "ideal"}]]
+}
+
+# paths from scan_en, which shift mode leaves free; the partitions' shift constraints give it a budget
+# at their pins, which the top's route must meet: the latest arrival is taken at the partition's own
+# loads of the pin, the earliest at the top's driver, both from the mean clock arrival at the partition's
+# registers
+puts "== scan_en"
+set scan_en [get_ports scan_en]
+set scan_en_line [format "scan_en %s %s setup_ps %s hold_ps %s" $mode $corner \
+  [worst_slack max -from $scan_en] [worst_slack min -from $scan_en]]
+report_checks -from $scan_en -path_delay max -group_path_count 1 -fields {fanout cap slew} -digits 1
+report_checks -from $scan_en -path_delay min -group_path_count 1 -fields {fanout cap slew} -digits 1
+
+proc data_arrival {pin} {
+  with_output_to_variable text [list report_arrival -digits 3 $pin]
+  set times {}
+  foreach {- early late} [regexp -all -inline {\) [rf] ([-0-9.e]+):([-0-9.e]+)} $text] {
+    lappend times $early $late
+  }
+  if {![llength $times]} {
+    return ""
+  }
+  list [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+}
+
+set budget_lines {}
+if {$mode eq "shift"} {
+  set bank_sdc constraints/kvc_bank.shift.sdc
+  if {[info exists ::env(FLAT_BANK_SHIFT_SDC)]} {
+    set bank_sdc $::env(FLAT_BANK_SHIFT_SDC)
+  }
+  set budget {}
+  set handle [open $bank_sdc]
+  foreach line [split [read $handle] \n] {
+    if {[regexp {^set_input_delay \{\*\}\$outside -(max|min) ([0-9.]+) \[get_ports scan_en\]$} $line -> side value]} {
+      dict set budget $side $value
+    }
+  }
+  close $handle
+  if {![dict exists $budget max] || ![dict exists $budget min]} {
+    error "$bank_sdc gives scan_en no budget of its own"
+  }
+  set late_slack {}
+  set early_slack {}
+  foreach bank $banks {
+    set loads [get_pins -quiet -of_objects [get_nets -quiet $bank/scan_en] -filter "direction == input && !is_hierarchical"]
+    set drivers [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $bank/scan_en]] \
+      -filter "direction == output && !is_hierarchical"]
+    if {![llength $loads] || [llength $drivers] != 1 || ![dict exists $bank_mean $bank]} {
+      error "$bank/scan_en: [llength $loads] loads, [llength $drivers] drivers outside the partition"
+    }
+    set latest {}
+    foreach pin $loads {
+      set times [data_arrival $pin]
+      if {$times eq ""} {
+        error "no arrival at [get_full_name $pin]"
+      }
+      lappend latest [lindex $times 1]
+    }
+    set times [data_arrival [lindex $drivers 0]]
+    if {$times eq ""} {
+      error "no arrival at [get_full_name [lindex $drivers 0]]"
+    }
+    set reference [dict get $bank_mean $bank]
+    set late [expr {[tcl::mathfunc::max {*}$latest] - $reference}]
+    set early [expr {[lindex $times 0] - $reference}]
+    lappend late_slack [expr {[dict get $budget max] - $late}]
+    lappend early_slack [expr {$early - [dict get $budget min]}]
+    lappend budget_lines [format "budget %s %s %s/scan_en latest_ps %.1f max_ps %s earliest_ps %.1f min_ps %s" \
+      $mode $corner $bank $late [dict get $budget max] $early [dict get $budget min]]
+  }
+  lappend crossings scan_en_budget_late_ps [format %.1f [tcl::mathfunc::min {*}$late_slack]] \
+    scan_en_budget_early_ps [format %.1f [tcl::mathfunc::min {*}$early_slack]]
 }
 
 # summary
@@ -280,7 +376,19 @@ puts [format "flat %s %s setup_wns_ps %.1f tns_ps %.1f hold_wns_ps %.1f parasiti
   $mode $corner $setup_wns $setup_tns $hold_wns $parasitics $estimate]
 puts "boundary $mode $corner $crossings"
 puts [join $clock_lines \n]
+puts [join $macro_lines \n]
+puts $scan_en_line
+puts [join $budget_lines \n]
 puts "constraints $mode $corner check_setup_warnings $warnings"
+
+# every slack met, and the constraints complete
+source flow/scripts/flat_verdict.tcl
+set slacks [list setup_wns_ps [format %.1f $setup_wns] hold_wns_ps [format %.1f $hold_wns] {*}$crossings]
+set findings [flat_verdict $slacks]
 if {$warnings} {
-  error "check_setup has $warnings findings on $sdc"
+  lappend findings "check_setup has $warnings findings on $sdc"
+}
+puts "verdict $mode $corner [expr {[llength $findings] ? "fail: [join $findings {, }]" : "pass"}]"
+if {[llength $findings]} {
+  error "flat $mode $corner: [join $findings {, }]"
 }
