@@ -136,17 +136,17 @@ endef
 signoff: layouts
 	$(call signoff_runs,kvc_bank_r13 kvc_top_r13,$(SIGNOFF_R13_CHECKS))
 
-# the sign-off of release 1.2, whose configurations stay as they were released
+# the sign-off of release 1.2, on its own configurations and the shared constraint files
 .PHONY: signoff-1.2
 signoff-1.2: layouts
 	$(call signoff_runs,kvc_bank_r12 kvc_top_r12,$(SIGNOFF_R12_CHECKS))
 
-# the sign-off of release 1.1, whose configurations stay as they were released
+# the sign-off of release 1.1, on its own configurations and the shared constraint files
 .PHONY: signoff-1.1
 signoff-1.1: layouts
 	$(call signoff_runs,kvc_bank_r11 kvc_top_r11,$(SIGNOFF_R11_CHECKS))
 
-# the sign-off of the frozen design and of release 1.0, whose configurations stay as they were released
+# the sign-off of the frozen design and of release 1.0, on their own configurations and the shared constraint files
 .PHONY: signoff-1.0
 signoff-1.0: layouts
 	$(call signoff_runs,kvc_bank kvc_top kvc_bank_eco kvc_top_eco,$(SIGNOFF_CHECKS) $(SIGNOFF_ECO_CHECKS))

@@ -155,12 +155,12 @@ kvc_top_r13,cell_area_um2,10511.7
 kvc_top_r13,core_area_um2,172633
 kvc_top_r13,die_area_um2,172633
 kvc_top_r13,excepted_endpoints,48
-kvc_top_r13,exceptions,8
+kvc_top_r13,exceptions,7
 kvc_top_r13,hold_slack_ns,0.009836
 kvc_top_r13,max_delays_ns,11
 kvc_top_r13,period_ns,1
 kvc_top_r13,power_mw,95.3029
 kvc_top_r13,setup_slack_ns,0.017537
 kvc_top_r13,synth_cells,52884
-kvc_top_r13,timed_endpoints,58478
+kvc_top_r13,timed_endpoints,71955
 kvc_top_r13,wire_length_um,1.38187e+06
