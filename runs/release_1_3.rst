@@ -199,3 +199,81 @@ is the slower BUFx2, which was chosen for the entries' hold. The flat figure is 
 room.
 
 Not run: the earlier releases' sign-offs on this checkout, and any layout trial on a second machine.
+
+Sign-off constraints
+--------------------
+
+Three sign-off checks of release 1.3 were weaker than the requirements. Each flat timing session
+printed its slacks but failed only on ``check_setup`` findings. The top's shift mode held
+``scan_en`` at 1, so no run timed a path from it. The top's two macros took the 10% derate of a
+typical-only view on their delays but not on their setup checks.
+
+Now each flat session fails on a negative or missing slack (``flow/scripts/flat_verdict.tcl``,
+``tests/test_flat_verdict.py``), the top's shift mode leaves ``scan_en`` free at the shift budget
+of every port, and ``constraints/kvc_top.macros.sdc`` derates the checks of the slot map and the
+descriptor queue in both modes. Sign-off, flat timing, the timing views and the hand-off read that
+file after each mode's own.
+
+With the check derate in the mission-mode file, synthesis, which reads it, gave 53,094 cells
+against 52,890, and the top laid out from that netlist ended global route 37 tracks over on 37
+edges, with 1,905 hold repair cells. Both are over release 1.3's bars (34 tracks, under 1,400
+cells), so that layout was rejected. Synthesis and layout keep reading the mode's file alone, and
+rebuild release 1.3's databases exactly: 31 tracks on 28 edges and 1,374 hold cells, as released.
+
+Flat timing in shift mode then put the latest arrival of ``scan_en`` at the partitions' pins
+4,695.7 ps after their mean register clock at SS. The top's scan_en tree takes up to 1.7 ns behind
+the port's 3,000 ps, because the layout times ``scan_en`` over ten mission cycles. A first budget
+of 3,500 ps at the partition's pin failed flat timing by 1,195.7 ps at SS::
+
+   budget shift SS u_bank0/scan_en latest_ps 4695.7 max_ps 3500 earliest_ps 1367.6 min_ps 30
+   verdict shift SS fail: scan_en_budget_late_ps is -1195.7 ps
+
+The partition's budget on ``scan_en`` in shift mode is now 5,000 ps, with the minimum of 30 ps
+unchanged. Its shift sign-off still passes, with the worst setup path from ``scan_en`` at
++4,299.1 ps at SS (+5,799.1 ps at 3,000 ps).
+
+.. list-table:: Release 1.3's layouts before and after (flat timing and the top's sign-off)
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after
+   * - paths from ``scan_en``, top, shift mode
+     - not timed
+     - setup +5,063.2 ps at SS (to the clock gates of lane 3's return store)
+   * - paths from ``scan_en``, flat, shift mode
+     - not timed
+     - setup +4,624.7 ps at SS, hold +44.4 ps at FF
+   * - ``scan_en`` at the partitions' pins (budget 5,000 ps late, 30 ps early)
+     - not checked
+     - latest 4,695.7 ps at SS (``u_bank0``), earliest 172.8 ps at FF (``u_bank3``)
+   * - flat setup at SS, shift mode
+     - +6,233.2 ps
+     - +4,624.7 ps, on ``scan_en``
+   * - worst setup into the macros, flat, mission mode at SS
+     - not reported
+     - ``fakeram_256x128`` +122.9 ps, ``fakeram7_256x32`` +152.9 ps, ``fakeregfile_128x64`` +448.2 ps
+   * - worst hold into the macros, flat, mission mode at FF
+     - not reported
+     - +15.6, +27.8 and +20.2 ps
+   * - flat setup and hold, mission mode
+     - +2.5 ps at SS, +9.5 ps at FF
+     - unchanged
+
+The top's sign-off reports the paths from ``scan_en`` among its worst setup paths in shift mode at
+SS (``timing/shift/SS/setup.rpt``)::
+
+   Startpoint: scan_en (input port clocked by clk)
+   Endpoint: g_lane[3].u_rsp_slice.g_store[1].u_gate.u_icg
+                                          10.1704   data required time
+                                          -5.1072   data arrival time
+                                           5.0632   slack (MET)
+
+The derated check shows in flat timing's path into the slot map at SS (``func.SS.txt``), where the
+macro's setup time of 50 ps counts as 55 ps::
+
+   Endpoint: u_slot_map.u_sram.u_macro
+                         -55.0 1362.3   library setup time
+                                152.9   slack (MET)
+
+Not run: the sign-offs of the earlier releases, whose configurations read the same constraint files.

@@ -402,6 +402,33 @@ router's violations.
      - 31 tracks
      - 0
      - 10,512 um2 of cells, 1,374 hold cells
+   * - ``kvc_top`` release 1.3, the macros' check derate in synthesis and layout (:doc:`release_1_3`, Sign-off constraints)
+     - routed
+     - 215b1af
+     - not read
+     - not read
+     - not read
+     - 37 tracks
+     - not read
+     - 53,094 synthesized cells, 1,905 hold cells: rejected
+   * - ``kvc_bank`` release 1.3, the strengthened sign-off (:doc:`release_1_3`, Sign-off constraints)
+     - sign-off
+     - a981523
+     - +120.7
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - as at 53d5f0d
+   * - ``kvc_top`` release 1.3, the strengthened sign-off (:doc:`release_1_3`, Sign-off constraints)
+     - sign-off
+     - a981523
+     - +17.5
+     - 0
+     - +9.8
+     - 31 tracks
+     - 0
+     - as at 53d5f0d; 71,955 timed endpoints
 
 Pictures: the placed partition (``kvc_bank_place.png``) and the placed top
 (``kvc_top_place.png``) of the second placement runs, drawn by

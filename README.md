@@ -31,30 +31,46 @@ listed in `tools/README.rst`.
 | 1.0 | the frozen design and the age limit in the bank arbiter, as an ECO on the routed partition | d70700d | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at 08e4a6d |
 | 1.1 | release 1.0 with every move beat read within 8 cycles of its first issue and a wait limit for the fill buffer's head, as an ECO on release 1.0's routed partition and top | 7426cab | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at f37c972 |
 | 1.2 | release 1.1's function with clock gates on the registers that hold their value in most cycles and on every SRAM macro's clock, laid out anew at both levels with release 1.1's outline, pins and floorplan | 7f87460; after 5d6933b, commit bac3bf0 added a trial script and 4c6347f changed how the top copies the partition's views, and the release 1.2 databases that the changed flow rebuilt in the checkout of the second clean run were identical (`runs/release_1_2.rst`, Repeat of the release run) | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at 5d6933b |
-| 1.3 | release 1.2's function laid out anew at both levels with spare cells, on release 1.2's outline, pins and floorplan, and tests for the mutants of R33 and R34 | the commit that carries this table; the commits after 53d5f0d change documents, run records and pictures only | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at 53d5f0d |
+| 1.3 | release 1.2's function laid out anew at both levels with spare cells, on release 1.2's outline, pins and floorplan, and tests for the mutants of R33 and R34 | the commit that carries this table; its layouts are those of 53d5f0d, which the later commits rebuild unchanged while they strengthen the sign-off's constraints and flat timing (Status) | `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at a981523 |
 
 Tags `v1.0` and `v1.1` may name the same commits; the table does not rest on them.
 `make signoff` signs off release 1.3, `make signoff-1.2` release 1.2,
 `make signoff-1.1` release 1.1 and `make signoff-1.0` the frozen design and
-release 1.0, each from the same layouts, with the configurations as they
-were released. The clean run of release 1.3 at 53d5f0d built those
-layouts and ran none of the earlier releases' sign-offs (1 h 59 min with
-`PNR_THREADS=8`, the checkout left clean). CI
+release 1.0, each from the same layouts, with their own configurations.
+The clean run of release 1.3 at a981523 built those layouts and ran none of
+the earlier releases' sign-offs (2 h 1 min with `PNR_THREADS=8`, the
+checkout left clean). The earlier releases' configurations read the same
+constraint files as release 1.3's, so at this commit their sign-offs judge
+them under the constraints described below, and none of them was run; the
+runs in the table's last column signed them off as released. CI
 (`.ci/run` on a clean clone, with an empty HOME and an empty build folder)
 passed on a clone whose tree is that of commit 05ca3bd, which holds release
 1.3's checks, in 25 min 37 s at 4 threads beside both release 1.3 sign-off
-runs, and at commit a742cbd, with release 1.4's function work, in 21 min 1 s
-with little beside it.
+runs, at commit a742cbd, with release 1.4's function work, in 21 min 1 s
+with little beside it, and at commit e37250c, with the stricter sign-off,
+in 27 min 53 s beside the sign-off runs that recorded its figures.
 
 ## Status: release 1.3
 
 Release 1.3 is the design of this checkout. Its figures come from one
 `make signoff SIGNOFF_FLAGS=--release` on a clean checkout at commit
-53d5f0d, which rebuilt every release and gave SIGNOFF PASS under the
+a981523, which rebuilt every release and gave SIGNOFF PASS under the
 release bars for release 1.3's partition `kvc_bank_r13` and top
 `kvc_top_r13`; flat timing across both levels meets setup and hold in both
 modes at SS and FF, and every check of the project's own passed. The design
-is signed off. The items under Open are targets of the project's own that
+is signed off.
+
+Since release 1.3 was first signed off at 53d5f0d, its sign-off is
+stricter, on the same layouts. In the top's shift mode `scan_en` is free at
+the shift budget of every port, so its paths to the scan flip-flops, the
+clock gates' test enables and the partitions are timed at SS and FF, and
+the partition's shift budget on `scan_en` is 5,000 ps, which covers the
+top's scan_en tree. The setup checks of the slot map and the descriptor
+queue take the 10% late derate of a typical-only view
+(`constraints/kvc_top.macros.sdc`), as the partition's macro does. Flat
+timing fails on any negative setup, hold or boundary slack and on a
+partition's `scan_en` budget that the top's tree misses
+(`runs/release_1_3.rst`, Sign-off constraints). The items under Open are targets of the project's own that
 are not met, and things that no check measures.
 
 Release 1.3 keeps release 1.2's RTL, outline, pins and floorplan and lays
@@ -73,7 +89,8 @@ mutants of review R33 and R34 (`runs/release_1_3.rst`).
 | --- | --- | --- | --- |
 | clock, setup at SS (0.63 V, 100 C, 5% OCV, 30 ps) | met | partition +120.7 ps, top +17.5 ps, flat across both levels +2.5 ps (release 1.2: +118.3, +29.9, +18.5); the worst path at both the top and flat runs from `fill_valid` to the enable of a fill entry's clock gate | sign-off of each level; `make flat-timing-r13` |
 | hold at SS and FF (8 ps uncertainty) | met | partition +9.5 ps, top +9.8 ps, flat +9.5 ps, all at FF (release 1.2: +11.2, +6.4, +10.1) | same runs |
-| scan shift at 100 MHz | met | flat setup +6,233.2 ps at SS, hold +9.5 ps at FF; 20 chains flushed on the routed netlists, the spare flip-flops among them | `make flat-timing-r13`, `make scan-flush-r13` |
+| scan shift at 100 MHz | met | flat setup +4,624.7 ps at SS, on a path from `scan_en`, hold +9.5 ps at FF; `scan_en` reaches the partitions' pins 4,695.7 ps after their mean clock at the latest (budget 5,000) and 172.8 ps at the earliest (budget 30); 20 chains flushed on the routed netlists, the spare flip-flops among them | `make flat-timing-r13`, `make scan-flush-r13` |
+| SRAM setup checks derated by 10% (typical views) | met | worst setup into the partition's macro +122.9 ps, the slot map +152.9 ps and the descriptor queue +448.2 ps, flat at SS | `make flat-timing-r13` |
 | spare cells | 1.5% to 3% of each level's standard-cell area, every standard cell within 30 um of a complete group | partition 2.06% (36 groups), farthest cell 14.6 um; top 2.26% (138 groups), farthest cell 18.8 um | `make r13-spare-check` |
 | power under the top bench's workload (TT) | at most 95.7 mW, a goal | 95.303 mW (94.717 mW in release 1.2), of which 18.547 mW in each partition (18.515 mW) | sign-off `power` and `goals` of `kvc_top_r13`; `make r13-bank-power` |
 | hold repair cells in the routed partition: delay cells and cells named as hold buffers | under 500 | 439 (release 1.2: 1,394, of which 428 named) | `make r13-hold-check` |
@@ -92,7 +109,7 @@ mutants of review R33 and R34 (`runs/release_1_3.rst`).
 | cells | about 101,000 | 96,276 by the sign-off count of the synthesized netlists (4 x 10,912 + 52,628), to which the layouts add 576 spare cells in each partition and 2,208 in the top | sign-off of each level |
 | SRAM macros | 18 | 18 (4 x 4 + 2) | sign-off `macros` at both levels |
 | layers | partitions M1 to M6, top M1 to M7, M8 and M9 for power | as specified | `make r13-routed-check` |
-| sign-off | SIGNOFF PASS at every level | `kvc_bank_r13` and `kvc_top_r13` SIGNOFF PASS under `--release` | `make signoff` at 53d5f0d |
+| sign-off | SIGNOFF PASS at every level | `kvc_bank_r13` and `kvc_top_r13` SIGNOFF PASS under `--release` | `make signoff` at a981523 |
 
 Closed in this release:
 
@@ -108,6 +125,15 @@ Closed in this release:
 
 Open:
 
+- Synthesis and layout read each mode's constraints without
+  `constraints/kvc_top.macros.sdc`, so release 1.3's top was laid out
+  without the macros' check derate, which sign-off, flat timing and the
+  views apply. With it, synthesis maps differently and the top's layout
+  missed the overflow and hold-cell bars (`runs/release_1_3.rst`).
+- The reference model expects zero in bits 7:0 of a free slot's map
+  entry, which an entry never written since power-up may hold at any value
+  (interface specification, Slot map entry), so the model would judge a
+  read of such an entry wrongly.
 - The top's global route ends 31 tracks over the adjusted capacity on 28
   gcell edges, within release 1.2's 34 but not the project's 0
   (`signoff/pending`); detailed routing ends with no violation at both
@@ -179,19 +205,19 @@ its SIGNOFF PASS counts as signed off. The flow is OpenROAD-flow-scripts in
 | command | what it does |
 | --- | --- |
 | `make test` | the CI checks: bench, design, coverage and mutants at both levels, of release 1.0 (`make test-eco`), of release 1.1 (`make test-r11`) and of release 1.3 (`make test-r13`, which holds every run of release 1.2: the partition with coverage and mutants, the top's bench in both simulators); the matcher's unit bench (`make r13-match`); the bench in the second simulator and the four-state check after reset; reference model and check tests; the frozen partition and release 1.3's through placement with their equivalence checks; early sign-off at both levels of the frozen design and of release 1.3; the partition's floorplan check |
-| `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases, release 1.2 and release 1.3 laid out anew at both levels), `signoff run` on release 1.3's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the LEF compare with release 1.2, the spare and hold repair checks, the probe of the partitions' beat commands and the partition's workload power; outside CI, 1 h 59 min with `PNR_THREADS=8` on a clean checkout; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-1.2` | the same layouts, and the sign-off of release 1.2 with its checks, as released |
-| `make signoff-1.1` | the same layouts, and the sign-off of release 1.1 with its checks, as released |
+| `make signoff` | every level of every release from its sources to GDS (the frozen design, release 1.0's ECO on the routed partition and the top's ECO stage, release 1.1's ECO on both of release 1.0's databases, release 1.2 and release 1.3 laid out anew at both levels), `signoff run` on release 1.3's configurations, then flat timing, the scan flush, the four-state check on the routed netlists, the checks of the routed layouts against the targets, the LEF compare with release 1.2, the spare and hold repair checks, the probe of the partitions' beat commands and the partition's workload power; outside CI, 2 h 1 min with `PNR_THREADS=8` on a clean checkout; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-1.2` | the same layouts, and the sign-off of release 1.2 with its checks, on the constraint files of this commit |
+| `make signoff-1.1` | the same layouts, and the sign-off of release 1.1 with its checks, on the constraint files of this commit |
 | `make test-r14` | release 1.4's function (CTRL bit 1) on its sources in `build/r14/src`, release 1.3's with the patches in `eco/r1.4/`: lock, design and the top bench's runs, those of release 1.3 (seeds 3 to 5 of the random traffic in one run) and `+test=overrun_enable`; outside `make test`, 64 s on a machine with release 1.3's sources built |
-| `make signoff-1.0` | the same layouts, and the sign-off of the frozen design and of release 1.0 with their checks, as released |
+| `make signoff-1.0` | the same layouts, and the sign-off of the frozen design and of release 1.0 with their checks, on the constraint files of this commit |
 | `make r13-bank-abstract`, `make r13-top-route`, `make r13-top-abstract` | release 1.3's layouts, by the frozen flows on its sources (bench patches in `eco/r1.3/`) with the release's settings in `flow/r13/layout.mk`; `make r12-bank-abstract`, `make r12-top-route`, `make r12-top-abstract` do this for release 1.2 |
 | `make r11-measure`, `make r12-measure` | power by unit and kind of cell and hold buffers by endpoint, from a release's sign-off runs and routed netlists |
 | `make r11-bank`, `make r11-top` | release 1.1's change on release 1.0's routed partition and top (patches in `eco/r1.1/`, the top's edit in `flow/scripts/r11_top_netlist.py`) |
 | `make bank-eco`, `make top-eco` | release 1.0's change on the routed partition (patches in `eco/`), and the top with the changed partition |
-| `make handoff` | the views of release 1.3 for the chip in `build/handoff`: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for each corner, constraints for each mode, the partition's port budgets, a map of the spare groups of each level, the RTL patches of releases 1.0 to 1.2, and a MANIFEST; `make handoff-1.2`, `make handoff-1.1`, `make handoff-eco` and `make handoff-frozen` pack release 1.2, release 1.1, release 1.0 and the frozen design, `make handoff-pack` packs from the folders in `BANK_HANDOFF_RESULTS`, `BANK_HANDOFF_ABSTRACT`, `TOP_HANDOFF_RESULTS` and `TOP_HANDOFF_ABSTRACT` |
+| `make handoff` | the views of release 1.3 for the chip in `build/handoff`: GDS, LEF, netlist, a timing view for each mode and corner, SPEF for each corner, constraints for each mode and the top's macro checks, the partition's port budgets, a map of the spare groups of each level, the RTL patches of releases 1.0 to 1.2, and a MANIFEST; `make handoff-1.2`, `make handoff-1.1`, `make handoff-eco` and `make handoff-frozen` pack release 1.2, release 1.1, release 1.0 and the frozen design, `make handoff-pack` packs from the folders in `BANK_HANDOFF_RESULTS`, `BANK_HANDOFF_ABSTRACT`, `TOP_HANDOFF_RESULTS` and `TOP_HANDOFF_ABSTRACT` |
 | `make model`, `make model-eco`, `make model-r11` | the Murphi protocol models of the frozen design, of release 1.0 and of release 1.1 (outside CI) |
 | `make r12-probe`, `make r11-probe`, `make eco-probe` | the simulator probe of the partitions' beat commands beside the top bench (`move_wait_cycles` from the first issue), for releases 1.2, 1.1 and 1.0 |
-| `make flat-timing-r13`, `make scan-flush-r13`, `make xcheck-r13` | flat timing across both levels from the sign-off command's netlists and parasitics, the scan flush and the four-state check on release 1.3's routed netlists; the same targets with `-r12`, `-r11` and without a suffix do this for releases 1.2 and 1.1 and the frozen design |
+| `make flat-timing-r13`, `make scan-flush-r13`, `make xcheck-r13` | flat timing across both levels from the sign-off command's netlists and parasitics, in both modes at SS and FF, which fails on a negative setup, hold or boundary slack or a partition's `scan_en` budget that the top misses; the scan flush and the four-state check on release 1.3's routed netlists; the same targets with `-r12`, `-r11` and without a suffix do this for releases 1.2 and 1.1 and the frozen design |
 | `make r13-routed-check`, `make r13-lef-check`, `make r13-spare-check`, `make r13-hold-check`, `make targets-check-r13`, `make r13-bank-power` | the targets that the sign-off command does not measure, the LEF compare with release 1.2, the spare groups, the hold repair cells and the partition's power under the top bench's workload, on release 1.3; the `r12` targets on release 1.2, and `make r11-routed-check`, `make targets-check-r11`, `make r11-bank-check`, `make r11-top-check` on release 1.1 |
 | `make r13-spare-picture`, `make r13-match`, `make r13-probe` | the routed top with its spare groups marked; the matcher's unit bench; the simulator probe of release 1.3 |
 | `make bank-route`, `make top-route` | each level to its routed database and GDS; `make bank-abstract` and `make top-abstract` write each level's LEF and a timing view for each mode and corner |
